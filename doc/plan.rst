@@ -1,0 +1,175 @@
+Portia-BLW physical plan
+========================
+
+Portia-BLW is hardened flat on ASAP7 as one macro, and the SoC stacks four
+copies in a column between the equalizers and the FEC. The behaviour is
+fixed by the Portia-BLW specification and the ports and registers by the
+interface description. This page derives the main sizes and margins of the
+macro: the clocks, the port budgets, the memories, the outline and
+floorplan, the power grid, scan and the sign-off corners.
+
+The practice of fixing every register and bus width in a bit-true
+fixed-point model before the RTL, and of matching the hardware against it
+result by result, follows "MetaCore: An Application-Specific Programmable DSP
+Development System" (section IV, design generation from a verified
+specification) and the SensASIP platform paper (section 4.4, the bit-true
+and cycle-true model ahead of the RTL configuration).
+
+Clocks and corners
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 888 ps (1.125 GHz)
+     - 10 ns
+     - datapath, far tail, idle controller, compute half of the bridge
+   * - ``mgmt_clk``
+     - 4 ns (250 MHz)
+     - 10 ns
+     - packet node, registers, management half of the bridge
+
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps. Timing is signed off at SS (0.63 V, 100 C) with maximum
+RC for setup, and at FF with minimum RC for hold, both with 5% on-chip
+variation on cells and nets. In shift mode ``scan_en`` is held high and
+both clocks run at 100 MHz.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so the
+budget inside the macro is the period less the outside delay and the setup
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Inside budget
+   * - ``eq_sample``, ``eq_idle_req`` (west)
+     - 355 ps input
+     - 888 - 355 - 27 = 506 ps to the first register
+   * - ``dec_*`` (east, 15 fF)
+     - 445 ps output
+     - 888 - 445 - 27 = 416 ps from the last register
+   * - ``pkt_*`` (north, south)
+     - 2.0 ns input and output
+     - 4000 - 2000 - 27 = 1973 ps
+   * - ``scan_*``
+     - 1.8 ns
+     - 8.2 ns at 100 MHz
+
+The specification allows 1.8 ns on the packet pins. Two stacked copies join
+the south pin of one to the north pin of the other with a straight wire, so
+the copy above spends its output delay and the copy below its input delay
+within one period. The constraints set 2.0 ns on both, which makes the two
+add up to exactly 4 ns, and the north and south pins are registered.
+
+Memories
+--------
+
+Eight single-port fakeram7_128x64 macros (16.72 by 21.6 um, 361 um2 each,
+2,889 um2 in all) hold the far tail. SRAMs 0 to 3 hold the used 16 bits of
+four taps each and SRAMs 4 and 5 the fraction bytes of eight taps each, so
+one address holds 16 taps and 128 addresses hold 2,048. SRAMs 6 and 7 hold
+the decision history, 16 entries of 8 bits at an address. A frame of 256
+cycles reads each tap address once on an even cycle and writes it back on
+the following odd cycle, so the tap SRAMs are busy every cycle. The
+2,048 products of a frame need 8 multiply-accumulates a cycle on average,
+which 16 lanes give on the even cycles.
+
+Decision-to-estimate loop
+-------------------------
+
+Decisions of group ``n`` are registered at edge ``n + 2`` and their sum at
+``n + 3``. The newest near-tail product and the partial sum are added into
+``A_0`` at ``n + 4``, and the estimate is rounded, saturated and loaded at
+``n + 5``. Each of these cycles holds one adder or one small product, so the
+loop fits 888 ps at SS with margin for the select chain of the DFE, which
+holds five 4:1 selects in series after registered comparisons.
+
+Outline and floorplan
+---------------------
+
+The outline is set at RTL freeze from 54% utilization: the standard-cell
+area of the scan netlist plus the SRAM area, over the core area. It is about
+twice as wide as tall, and its height is a whole number of M8 strap
+pitches, so the power grid repeats when the macro is stepped vertically.
+
+The samples enter on the west edge and the decisions leave on the east, so
+the slicer, loop unit, near tail and estimate form one cluster west of
+centre, and the output registers sit at the east edge. The far tail
+exchanges only a decision sum and an error sum with that cluster each cycle,
+so its SRAMs form two rows of four along the north and south edges and its
+lanes fill the band between them. Each row is two facing pairs: ``[S0 pins
+east]`` channel ``[pins west S1][S2 pins east]`` channel ``[pins west S3]``,
+with S1 and S2 back to back. A row is 4 x 16.72 + 2 x 14 = 95 um long, and
+the 14 um channels are the narrowest that still get tap cells, and hold the
+hold buffers that the SRAM inputs need. The north row holds tap SRAMs 0 to 3
+and the south row tap SRAMs 4 and 5 and the history SRAMs 6 and 7.
+
+The packet node, registers and bridge sit in the west third under the north
+and south pins. The root clock gate and idle controller sit beside the
+``clk`` pin on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - clocks, resets, ``scan_en``, ``eq_sample``, ``eq_idle_req``
+     - M4, M6
+   * - east
+     - ``dec_symbol``, ``dec_error``, ``dec_valid``
+     - M4, M6
+   * - north
+     - ``pkt_in_*``, ``scan_in`` (west third)
+     - M5, M7
+   * - south
+     - ``pkt_out_*``, ``scan_out``, each at its north twin's x offset
+     - M5, M7
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+and M8 and M9 straps joined through vias on M7, with the supply pins on M9.
+M5 straps run over the SRAMs, whose supply pins are on M4. The static drop
+limit is 2% of the supply on each rail. Sign-off adds 1.5 mW for each SRAM to
+the SRAM Liberty's own clock energy, about 3 mW at 1.125 GHz, so the grid is
+designed for nearly 4.7 mW an SRAM.
+
+Clock tree and idle
+-------------------
+
+The root clock gate and the idle controller sit ahead of the tree, beside
+the ``clk`` pin. The compute-clock insertion delay is bounded at 350 ps at
+SS, SRAM clock pins included, so the clock buffers and every clock gate are
+SLVT, the flops LVT, and the tree is built with an upper-metal wire model.
+The SRAM clock pins are hung on the register tree. The flops ahead of the
+root gate are balanced to the mean arrival like every other register, which
+keeps ``eq_idle_req`` within the port-register skew bound and leaves about
+500 ps for the root gate's enable.
+
+Idle is the compute clock stopped at the root while packets for other ports
+are forwarded at full rate. Its standard-cell power is bounded at 15% of the
+full load with all adaptation on, measured at SS, where leakage is highest.
+
+Scan
+----
+
+Every flop is a scan flop with a synchronous reset. Eight chains run from
+``scan_in`` to ``scan_out``: seven in the compute domain, balanced among
+themselves, and one in the management domain, so no chain crosses domains,
+and none ends on a synchronizer's first stage. The chains are stitched by
+location after global placement. Every clock gate has its test enable on
+``scan_en``, which gets a buffer tree.

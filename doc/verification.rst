@@ -1,0 +1,93 @@
+Portia-BLW verification
+=======================
+
+The compute datapath is checked result by result against the bit-true model
+in ``model/``. The model reads a scenario from ``tests/cases/NAME.json``,
+simulates every edge of ``clk`` (which ones pass the root gate, when the
+configuration takes effect, every register of the specification) and writes
+the stimulus and the expected outputs into ``tests/cases/NAME/``. The
+self-checking testbench ``tb/portia_blw_tb.sv`` drives those files into the
+macro, compares every output in every cycle, and checks the management path
+with a scoreboard of its own, written from the specification. The vector
+files are generated: ``make vectors`` rebuilds them from the scenarios, and a
+test fails if a committed file differs from the regenerated one.
+
+Clocks in the testbench
+-----------------------
+
+Rising edge ``k`` of ``clk`` is at ``(k + 0.5) * 888 ps`` and rising edge ``j``
+of ``mgmt_clk`` at ``j * 4000 ps + 1000 ps``, so no two edges coincide. Inputs
+change 100 ps after an edge of their own clock.
+
+Files of a run
+--------------
+
+All files are read with ``$readmemh``. Lines are hexadecimal words, and
+``//`` comments are allowed.
+
+``meta.hex``
+  Eight 32-bit words: the number of lines in ``compute.hex``, in
+  ``packets.hex``, in ``control.hex`` and in ``snapshots.hex``, the flags of
+  the run (bit 0: print the workload figures), and three reserved words.
+
+``compute.hex``
+  One 104-bit word for each edge ``k`` of ``clk`` from 0. Bit 103 asks for the
+  outputs to be compared after edge ``k``, bit 102 is ``rst_n`` and bit 101 is
+  ``eq_idle_req`` as sampled at edge ``k``, bits 100:51 are ``eq_sample`` as
+  sampled at edge ``k``, and bits 50:0 are the expected
+  ``{dec_valid, dec_symbol, dec_error}`` right after edge ``k``.
+
+``packets.hex``
+  One 52-bit word for each packet word offered on the north port, in order.
+  Bits 51:20 are the earliest ``mgmt_clk`` edge at which it is offered, bit 17
+  is ``start``, bit 16 is ``end`` and bits 15:0 are the data. A word is
+  offered until accepted, and the next one no earlier than the edge after.
+
+``control.hex``
+  One 4-bit word for each edge ``j`` of ``mgmt_clk``: bit 0 is ``mgmt_rst_n``
+  and bit 1 is ``pkt_out_ready`` as sampled at edge ``j``.
+
+``snapshots.hex``
+  One 128-bit word for each change of what a status read may return. Bits
+  127:124 are the kind (0 snapshot load, 1 root gate closes, 2 root gate
+  opens, 3 compute reset begins, 4 compute reset ends), bits 123:96 are the
+  ``clk`` edge after which the change is seen, and for a snapshot load bits
+  95:0 are the six snapshots in address order, STATE (bit 0 only) in bits
+  15:0 up to FAR_SUM in bits 95:80. STATE bit 1 follows from the gate
+  events.
+
+Management scoreboard
+---------------------
+
+The testbench keeps the management registers, decides for every accepted
+word whether it is forwarded, consumed or dropped, and predicts the output
+packets in order. A status read must return a value that the snapshot held
+at some ``clk`` edge between the acceptance of the request's end word and the
+start of its response, or UNAVAILABLE if the compute domain was in reset at
+some edge of that window. Every forwarded word must leave within three
+``mgmt_clk`` cycles when ``pkt_out_ready`` is high.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - sustained traffic with all adaptation on, status reads and forwarding, then an idle window with the compute clock stopped while packets for other ports are forwarded; prints the throughput and latency figures
+   * - ``test=random``
+     - random samples and steps at every bound, compared with the model
+   * - ``test=saturation``
+     - samples at the format extremes, so that the estimate, errors, gain and taps saturate
+   * - ``test=drift``
+     - the largest step of each loop with a zero-mean error and the smallest regressors; the states must not drift
+   * - ``test=reset_core``
+     - compute reset alone in mid-traffic with a non-default configuration, a read waiting when it begins, and accesses in the first cycle after it
+   * - ``test=reset_mgmt``
+     - management reset alone in mid-transfer after an odd number of transfers and in the middle of a packet, and an access right after it
+   * - ``test=sleep``
+     - sleep and wake at several points of a frame and of a packet, with writes and reads to the sleeping port and forwarding for other ports
+   * - ``test=packets``
+     - own reads and writes, forwarding, back-pressure and malformed packets
