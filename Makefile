@@ -1,0 +1,43 @@
+# Portia-BLW build: make help lists the targets
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/portia_blw.toml
+THREADS ?= 4
+
+.PHONY: help vectors check-vectors model-test bench ci signoff early check-floorplan handoff clean
+
+help:
+	@echo "vectors          regenerate tests/cases/*/ from the scenarios and the model"
+	@echo "check-vectors    fail if the committed vectors differ from the model's"
+	@echo "model-test       the model's own tests"
+	@echo "bench            sign-off's lock, design, bench and mutant checks"
+	@echo "synth            synthesis of the RTL (build/synth/)"
+	@echo "place            layout up to global placement, with its checks"
+	@echo "eqcheck          equivalence of the last netlist with the RTL"
+	@echo "early            sign-off's early run on the placed layout"
+	@echo "check-floorplan  placed design against the floorplan and scan targets"
+	@echo "ci               everything that CI runs"
+	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+check-vectors:
+	$(PYTHON) model/gen_vectors.py --check
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+ci:
+	bash .ci/run
+
+include tools/synth.mk
+include tools/flow.mk
