@@ -1,6 +1,18 @@
+import re
 from dataclasses import dataclass
+from pathlib import Path
 
-NEAR_TAPS = 32
+
+def package_constant(name):
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "blw_pkg.sv").read_text()
+    found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise RuntimeError(f"{name} not found in rtl/blw_pkg.sv")
+    return int(found[1])
+
+
+# the RTL package holds the near-tail length, so the two cannot differ
+NEAR_TAPS = package_constant("NEAR_TAPS")
 LANES = 5
 FRAME_CYCLES = 256
 HISTORY_WORDS = 128
@@ -308,7 +320,7 @@ class ComputeDomain:
         out = self.groups.get(t - 4)
         if out is not None:
             self.outputs = (int(out.valid), list(out.decisions), list(out.errors))
-        self.groups.pop(t - 48, None)
+        self.groups.pop(t - self.near_taps - 16, None)
         self.edge_index += 1
         return self.outputs
 

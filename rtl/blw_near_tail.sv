@@ -4,6 +4,7 @@ module blw_near_tail
   input  logic               clk,
   input  logic               rst,
   input  logic signed [4:0]  dec_sum,
+  input  logic [8*NEAR_GROUPS-1:0] dec_sum_booth,
   input  logic               error_negative,
   input  logic               error_sum_valid,
   input  logic               adapt_near,
@@ -60,17 +61,32 @@ module blw_near_tail
 
     logic signed [23:0]      state;
     logic signed [15:0]      coefficient;
-    logic signed [20:0]      product;
     logic signed [WIDTH-1:0] partial;
 
     assign coefficient = state[23:8];
-    assign product = coefficient * dec_sum;
+
+    // partial products of c by the booth digits of s, negated by inversion plus a carry
+    logic [7:0]                  booth;
+    logic signed [17:0]          single;
+    logic signed [17:0]          double;
+    logic signed [17:0]          digit0;
+    logic signed [17:0]          digit1;
+    logic signed [17:0]          digit2;
+    logic signed [SUM_WIDTH-1:0] carries;
+
+    assign booth = dec_sum_booth[8 * (k / NEAR_GROUP_TAPS) +: 8];
+    assign single = 18'(coefficient);
+    assign double = {coefficient[15], coefficient, 1'b0};
+    assign digit0 = ((booth[0] ? single : 18'sd0) | (booth[1] ? double : 18'sd0)) ^ {18{booth[2]}};
+    assign digit1 = ((booth[3] ? single : 18'sd0) | (booth[4] ? double : 18'sd0)) ^ {18{booth[5]}};
+    assign digit2 = (booth[6] ? single : 18'sd0) ^ {18{booth[7]}};
+    assign carries = SUM_WIDTH'({booth[7], 1'b0, booth[5], 1'b0, booth[2]});
 
     always_ff @(posedge clk) begin
       if (rst) begin
         partial <= '0;
       end else begin
-        partial <= WIDTH'(partial_view[k + 1] + product);
+        partial <= WIDTH'(partial_view[k + 1] + SUM_WIDTH'(digit0) + (SUM_WIDTH'(digit1) <<< 2) + (SUM_WIDTH'(digit2) <<< 4) + carries);
       end
     end
 

@@ -1,7 +1,11 @@
 package blw_pkg;
 
   // near-tail length, set from the first synthesis count
-  localparam int NEAR_TAPS = 32;
+  localparam int NEAR_TAPS = 48;
+
+  // the near tail's products take the decision sum booth-coded, one register copy per group of taps
+  localparam int NEAR_GROUP_TAPS = 8;
+  localparam int NEAR_GROUPS = (NEAR_TAPS + NEAR_GROUP_TAPS - 1) / NEAR_GROUP_TAPS;
 
   localparam int LANES = 5;
   localparam int FRAME_CYCLES = 256;

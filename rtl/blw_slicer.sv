@@ -17,6 +17,7 @@ module blw_slicer
   output logic [39:0]        slice_error,
   output logic               slice_valid,
   output logic signed [4:0]  dec_sum,
+  output logic [8*NEAR_GROUPS-1:0] dec_sum_booth,
   output logic signed [10:0] error_sum,
   output logic               error_sum_valid
 );
@@ -164,6 +165,27 @@ module blw_slicer
   end
 
   assign dec_sum_next = valid_decision ? {level_total, 1'b0} - 5'd15 : '0;
+
+  // radix-4 booth digits of the sum, s = d0 + 4 d1 + 16 d2, as {neg2, one2, neg1, two1, one1, neg0, two0, one0}
+  logic [7:0] booth_next;
+
+  assign booth_next[0] = dec_sum_next[0];
+  assign booth_next[1] = dec_sum_next[1] & ~dec_sum_next[0];
+  assign booth_next[2] = dec_sum_next[1];
+  assign booth_next[3] = dec_sum_next[2] ^ dec_sum_next[1];
+  assign booth_next[4] = dec_sum_next[3] ? ~dec_sum_next[2] & ~dec_sum_next[1] : dec_sum_next[2] & dec_sum_next[1];
+  assign booth_next[5] = dec_sum_next[3] & ~(dec_sum_next[2] & dec_sum_next[1]);
+  assign booth_next[6] = dec_sum_next[4] ^ dec_sum_next[3];
+  assign booth_next[7] = dec_sum_next[4] & ~dec_sum_next[3];
+
+  // one copy for each group of near taps, to keep the fanout of the loop short
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_sum_booth <= '0;
+    end else begin
+      dec_sum_booth <= {NEAR_GROUPS{booth_next}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

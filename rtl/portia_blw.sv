@@ -130,6 +130,7 @@ module portia_blw
 
   // far tail and frame sequencer
   logic signed [4:0]  dec_sum;
+  logic [8*NEAR_GROUPS-1:0] dec_sum_booth;
   logic signed [10:0] error_sum;
   logic               error_sum_valid;
   logic signed [12:0] gain;
@@ -206,6 +207,7 @@ module portia_blw
     .slice_error     (slice_error),
     .slice_valid     (slice_valid),
     .dec_sum         (dec_sum),
+    .dec_sum_booth   (dec_sum_booth),
     .error_sum       (error_sum),
     .error_sum_valid (error_sum_valid)
   );
@@ -236,6 +238,7 @@ module portia_blw
     .clk             (core_clk),
     .rst             (core_rst),
     .dec_sum         (dec_sum),
+    .dec_sum_booth   (dec_sum_booth),
     .error_negative  (error_sum[10]),
     .error_sum_valid (error_sum_valid),
     .adapt_near      (adapt_near),
