@@ -32,8 +32,9 @@ read_sdc -read_dir /opt/signoff $sdc
 unset_path_exceptions -from [get_cells u_clock_control.u_core_reset_sync.stage2*] -to [get_clocks mgmt_clk]
 set_clock_groups -asynchronous -group clk -group mgmt_clk
 
-# the price of SLVT over its LVT twin sets its share of the cells (the specification allows 32%)
-set_layout_estimate -figures {leak_price 0.04}
+# the price of SLVT over its LVT twin sets its share of the cells (the specification allows 32%); the
+# build aims at 92% of the period, because placed timing came out 60 to 120 ps behind the estimate
+set_layout_estimate -figures {leak_price 0.04 aim 0.92}
 
 synthesize -effort high -stages $out/hints
 write_hints $out/hints
