@@ -13,6 +13,6 @@ proc draw_placement { } {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.1 $::env(IMAGE)
+  save_image -resolution 0.25 $::env(IMAGE)
 }
 gui::show draw_placement false

@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are at SS (0.63 V,
+100 C) with 5% derates and 27 ps setup uncertainty, in the functional mode,
+with ideal clocks before the clock tree. Hold is at the same corner before
+hold repair. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - 4b4beb6, 32 taps
+     - placement
+     - -1134.0 (+11.5 without scan ports)
+     - -14628
+     - -5.3
+     - not routed
+     - not routed
+     - 36,457
+     - 8,093
+   * - r02
+     - 4b4beb6, 40 and 48 taps
+     - synthesis
+     - estimate -13 and -18
+     -
+     -
+     -
+     -
+     - 41,538 and 44,427
+     - 8,701 and 9,172
+   * - r03
+     - eef5c8f^, 48 taps
+     - placement
+     - -58.8
+     - -360.9
+     - -5.0
+     - not routed
+     - not routed
+     - 44,427
+     - 9,172
+   * - r04
+     - as r03, scan flops free to resize
+     - placement
+     - -93.5
+     - -781.5
+     - -6.0
+     - not routed
+     - not routed
+     - 44,427
+     - 9,172
+   * - r05
+     - eef5c8f
+     - placement
+     - -120.1
+     - -4668.9
+     - -3.8
+     - not routed
+     - not routed
+     - 44,851
+     - not recorded
+   * - r06
+     - eef5c8f, synthesis aims at 92%
+     - placement
+     - +21.9
+     - 0
+     - -2.1
+     - not routed
+     - not routed
+     - 46,175
+     - 9,354
+
+Cell counts are those of synthesis, with clock gates and before the scan
+swap, which replaces each flop by its scan twin and adds no cell.
