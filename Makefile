@@ -12,7 +12,7 @@ help:
 	@echo "vectors          regenerate tests/cases/*/ from the scenarios and the model"
 	@echo "check-vectors    fail if the committed vectors differ from the model's"
 	@echo "model-test       the model's own tests"
-	@echo "bench            sign-off's lock, design, bench and mutant checks"
+	@echo "bench            sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "synth            synthesis of the RTL (build/synth/)"
 	@echo "place            layout up to global placement, with its checks"
 	@echo "eqcheck          equivalence of the last netlist with the RTL"
@@ -31,7 +31,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)

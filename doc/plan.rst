@@ -103,6 +103,35 @@ area of the scan netlist plus the SRAM area, over the core area. It is about
 twice as wide as tall, and its height is a whole number of M8 strap
 pitches, so the power grid repeats when the macro is stepped vertically.
 
+At 48 near-tail taps the scan netlist of run r06 has 7,155 um2 of standard
+cells (7,593 flops counted as their scan twins) and the SRAMs 2,889 um2, so
+the core needs 10,044 / 0.54 = 18,600 um2. The M8 straps repeat every 5.4 um,
+and 18 pitches (97.2 um) give a die nearest twice as wide as tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 197.91 by 97.2 um (18 M8 strap pitches high)
+   * - core
+     - 195.75 by 95.04 um, 1.08 um inside the die
+   * - utilization at the floorplan
+     - 54.0%
+   * - north SRAM row
+     - SRAMs 0 to 3 at y = 74.52 um, x = 101.95, 132.67, 149.39 and 180.11 um
+   * - south SRAM row
+     - SRAMs 4 to 7 at y = 1.10 um, same x
+   * - channels
+     - 14 um between the facing pairs, the middle pair abutted
+
+The rows end flush at the core's east edge, so that no short row is left
+beside them, which puts their start 3 um west of centre rather than the
+plan's 10 um. The outline is computed by ``flow/outline.tcl`` from the
+synthesized netlist until RTL freeze, when it is written into the flow's
+settings and never grows.
+
 The samples enter on the west edge and the decisions leave on the east, so
 the slicer, loop unit, near tail and estimate form one cluster west of
 centre, and the output registers sit at the east edge. The far tail
@@ -170,6 +199,9 @@ Scan
 Every flop is a scan flop with a synchronous reset. Eight chains run from
 ``scan_in`` to ``scan_out``: seven in the compute domain, balanced among
 themselves, and one in the management domain, so no chain crosses domains,
-and none ends on a synchronizer's first stage. The chains are stitched by
+and none ends on a synchronizer's first stage. In run r06 the compute chains
+hold 1,046 or 1,047 flops each and the management chain 270. The ASAP7 scan
+flop has only an inverted output, so every link inverts, and a chain's
+output is its input inverted when its length is odd. The chains are stitched by
 location after global placement. Every clock gate has its test enable on
 ``scan_en``, which gets a buffer tree.

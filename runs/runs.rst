@@ -80,5 +80,23 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,175
      - 9,354
 
+   * - r07
+     - 742c514, clean clone through CI
+     - placement
+     - -17.6
+     - -65.0
+     - -4.5
+     - not routed
+     - not routed
+     - 46,175
+     - 9,354
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
+
+r06 and r07 placed the same netlist, byte for byte, into the same outline
+with the same settings and four threads, yet their placed slack differs by
+39 ps. The worst path of r07 is the far tail's tap update
+(``u_far_tail.u_config.step_far[2]`` to ``u_far_tail.u_update.write_data[9]``),
+on 9 endpoints. Both stay within the 44 ps (5% of the period) that placement
+may miss by, and repair after the clock tree is left to close the rest.
