@@ -12,6 +12,52 @@ with a scoreboard of its own, written from the specification. The vector
 files are generated: ``make vectors`` rebuilds them from the scenarios, and a
 test fails if a committed file differs from the regenerated one.
 
+Reference model
+---------------
+
+The bit-true model is written in Python with the standard library only, one
+unit for each section of the specification. ``slice_group`` is the slicer
+with the unrolled DFE, ``GainLoop`` holds the gain and DFE-tap states,
+``NearTail`` is the transposed FIR, ``estimate`` rounds and saturates, and
+``FarTail`` holds the frames, the history ring, the passes, the tap update,
+the active configuration and the status snapshots. ``ComputeDomain`` steps
+them at one gated edge in the order of the register transfers.
+``ClockSchedule`` runs the reset synchronizer, the idle controller and the
+root gate over every edge of ``clk``. The model reads ``NEAR_TAPS`` from the
+RTL package, so the two cannot differ.
+
+The management side is modelled at transaction level. ``PacketNode`` and
+``ManagementRegisters`` decide for every word whether it is forwarded,
+consumed or dropped. Because the two clocks are asynchronous, each
+configuration transfer is given a capture window instead of a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Capture window
+   * - write of CONTROL or STEP
+     - 4 ns to 150 ns after its end word is offered; writes less than 16 management cycles apart share one window, 20 ns longer for each further write
+   * - defaults after a management reset
+     - 4 ns to 150 ns after ``mgmt_rst_n`` is sampled high
+   * - configuration sent again after a compute reset
+     - from edge 0 to 200 ``clk`` cycles after it
+
+The active configuration is loaded at each frame boundary from the last
+window that ended before it. Generation stops with an error when a boundary
+falls inside a window that would change the configuration, because the
+outcome would then depend on the bridge's timing, so every scenario places
+its writes away from frame boundaries. The domain bridge's own sequences take
+16 to 27 ``clk`` cycles from a write's end word to the capture, and 33 to 38
+from edge 0 to the configuration sent again after a compute reset.
+
+Each run is described by a scenario, ``tests/cases/NAME.json``: the number of
+``clk`` edges, the spans of the resets and of ``eq_idle_req``, the sample
+segments (PAM4 with ISI, wander and noise, uniform, held values, or the drift
+pattern), the configuration by frame, the ``pkt_out_ready`` pattern and the
+packets, each placed on a ``mgmt_clk`` edge. ``model/test_model.py`` holds
+the model's own tests, each seen to fail on a deliberately wrong model.
+
 Clocks in the testbench
 -----------------------
 
