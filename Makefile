@@ -18,6 +18,10 @@ help:
 	@echo "eqcheck          equivalence of the last netlist with the RTL"
 	@echo "early            sign-off's early run on the placed layout"
 	@echo "check-floorplan  placed design against the floorplan and scan targets"
+	@echo "views            Liberty models at SS, TT and FF, SPEF, abstract and pin order"
+	@echo "check-liberty    every port arc of the models against the routed macro, within 5 ps"
+	@echo "check-stack      two copies stepped vertically: twin pins, straps and packet timing"
+	@echo "handoff          GDS, LEF, Liberty, pin order, netlist, SPEF and SDC into build/handoff"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -41,3 +45,4 @@ ci:
 
 include tools/synth.mk
 include tools/flow.mk
+include mk/views.mk
