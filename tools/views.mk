@@ -1,0 +1,21 @@
+# laypnr writes these views, because only it reads the flow's databases
+VIEWS_LAYPNR = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
+
+# one session a corner: with several corners loaded, every model would get the
+# slow corner's clock-to-output delays
+$(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef: $(VIEWS_ODB_FILE) $(VIEWS_SDC) scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: $* corner from $(VIEWS_ODB), log in $(VIEWS_DIR)/views_$*.log"
+	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_LIBS="$(strip $(VIEWS_LIBERTY_$*))" VIEWS_RC=$(VIEWS_RC) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	  $(VIEWS_LAYPNR) scripts/write_views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:\|^worst slack" $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_NETLIST) $(VIEWS_LEF) &: $(VIEWS_ODB_FILE) scripts/write_abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: netlist and abstract from $(VIEWS_ODB), log in $(VIEWS_DIR)/abstract.log"
+	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(strip $(VIEWS_LIBERTY_ss))" \
+	  $(VIEWS_LAYPNR) scripts/write_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
+	@grep -h "^views:" $(VIEWS_DIR)/abstract.log
