@@ -124,7 +124,7 @@ Runs
    * - ``test=workload``
      - sustained traffic with all adaptation on, status reads and forwarding, then an idle window with the compute clock stopped while packets for other ports are forwarded; prints the throughput and latency figures
    * - ``test=random``
-     - random samples and steps at every bound, compared with the model
+     - random samples and steps at every bound, then clean traffic until the history ring has filled, so that the regressors of the oldest words move the far taps
    * - ``test=saturation``
      - samples at the format extremes, so that the estimate, errors, gain and taps saturate
    * - ``test=drift``
@@ -137,3 +137,25 @@ Runs
      - sleep and wake at several points of a frame and of a packet, with writes and reads to the sleeping port and forwarding for other ports
    * - ``test=packets``
      - own reads and writes, forwarding, back-pressure and malformed packets
+
+Mutants that survive
+--------------------
+
+Sign-off's mutant check passes its bars (28 of 30 over all modules, 19 of 20
+in control logic, in the draw of commit 2716ea6 and later). Three mutants
+survive, and each was studied:
+
+- Bit 1 of the slicer's error-saturation compare (``residual > 127``) cannot
+  change the outcome: flipping it keeps the value inside its aligned block of
+  four, and the threshold lies between two such blocks. An exhaustive check
+  over all 65,536 inputs found no difference.
+- Bit 5 of one reset write address of the near tail's regressor line leaves
+  entry 4 uncleared by a reset. That entry leaves the line 49 gated edges
+  after the reset, before near adaptation can start at the first frame
+  boundary, so no output can show it.
+- Inverting the load condition of the bridge's ``status_data`` returns the
+  capture register one management cycle earlier. The two answers differ only
+  when a compute reset clears the capture register in the last management
+  cycle before the acknowledge is seen, and the specification accepts either
+  snapshot there, so no test can tell them apart. This is a listed weakness
+  of the specification, not of the testbench.

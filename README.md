@@ -37,7 +37,7 @@ are the targets that only they measure (listed in `signoff/pending`).
 | Cell count | planned about 50,000, corrected to the count | 46,175 at synthesis, NEAR_TAPS = 48 | r02, r06 |
 | Utilization at the floorplan | 54% | 54.0% (die 197.91 by 97.2 um) | r06, eef5c8f |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.3% branches | sign-off coverage, 48 taps before the booth coding (parent of eef5c8f) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | sign-off mutants, same run as coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants after the longer random run |
 
 Figures of runs r01 to r06 are recorded in `runs/`, with the paths and
 causes behind each decision.
@@ -54,9 +54,8 @@ checks.
 Open: the clock tree, routing, fill and GDS; the whole sign-off run; the
 project's own checks for insertion delay, idle power, Liberty models, the
 stacked pair, the scan shift simulation and the four-state simulation; RTL
-freeze. Surviving mutants that still need better tests: a regressor-store
-bit, one bit of the slicer's error-saturation compare, a near-tail history
-address bit and the status-data load condition of the domain bridge.
+freeze. Three mutants survive, each shown to be unobservable under the
+specification (see `doc/verification.rst`, "Mutants that survive").
 
 ## Use
 
