@@ -15,13 +15,14 @@ help:
 	@echo "bench            sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "synth            synthesis of the RTL (build/synth/)"
 	@echo "place            layout up to global placement, with its checks"
-	@echo "eqcheck          equivalence of the last netlist with the RTL"
+	@echo "equivalence      equivalence of the synthesized and placed netlists with the RTL"
 	@echo "early            sign-off's early run on the placed layout"
 	@echo "check-floorplan  placed design against the floorplan and scan targets"
 	@echo "views            Liberty models at SS, TT and FF, SPEF, abstract and pin order"
 	@echo "check-liberty    every port arc of the models against the routed macro, within 5 ps"
 	@echo "check-stack      two copies stepped vertically: twin pins, straps and packet timing"
 	@echo "handoff          GDS, LEF, Liberty, pin order, netlist, SPEF and SDC into build/handoff"
+	@echo "checks           scan shift, four-state run, SLVT share, utilization and idle power"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -46,3 +47,4 @@ ci:
 include tools/synth.mk
 include tools/flow.mk
 include mk/views.mk
+include mk/checks.mk

@@ -1,4 +1,4 @@
-# included after the layout flow's make include, whose FLOW_RESULTS, FLOW_CONFIG and LAYPNR it reads
+# included after the layout flow's make include, whose FLOW_RESULTS and FLOW_CONFIG it reads
 
 VIEWS_TOP := portia_blw
 VIEWS_DIR := build/views

@@ -69,7 +69,7 @@ step each one runs are in [tools/README.rst](tools/README.rst).
 | `bash .ci/run` | the test command: model tests, vector check, sign-off's lock, design, bench and mutant checks, the layout to placement with its checks, equivalence, sign-off's early run and the floorplan check |
 | `make vectors` | regenerates `tests/cases/*/` from the scenarios and the model |
 | `make synth`, `make place` | synthesis, and the layout up to placement |
-| `make eqcheck` | equivalence of the synthesized and placed netlists with the RTL |
+| `make equivalence` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early`, `make check-floorplan` | sign-off's early run and the floorplan check on the placed design |
 
 Sign-off is configured in `signoff/portia_blw.toml`, which includes the
