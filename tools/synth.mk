@@ -13,7 +13,7 @@ SYNTH_LIBERTY := $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(ASAP7_NLDM)/fakeram7_128x64.lib
 
-.PHONY: synth eqcheck eqcheck-synth eqcheck-placed
+.PHONY: synth equivalence eqcheck eqcheck-synth eqcheck-placed
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).func.sdc $(SYNTH_DIR)/$(SYNTH_TOP).shift.sdc
 
@@ -57,6 +57,8 @@ define eqcheck_job
 	test $$status -eq 0
 	@touch $(1)/pass
 endef
+
+equivalence: eqcheck
 
 eqcheck: eqcheck-synth eqcheck-placed
 
