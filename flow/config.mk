@@ -57,9 +57,10 @@ export SCAN_CHAINS_MANAGEMENT = 1
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+# SLVT buffers, skew bounded so that the port registers stay near the mean
+export PRE_CTS_TCL = $(LAYOUT_DIR)cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -47,6 +47,27 @@ set orients {
   south {MY R0 MY R0}
 }
 
+# The SRAM pins sit on the M4 track pitch, but on the core edge a row can
+# fall between tracks, which leaves the router no access to them. An SRAM
+# edge on the core edge also meets the end of the rail there, which breaks
+# the M2 end-of-line rule. So the south row moves up and the north row down,
+# off the core edge, onto the nearest tracks.
+set ::m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+proc track_shift { inst row } {
+  set box [[$inst findITerm clk] getBBox]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set shift ""
+  foreach track $::m4_tracks {
+    set distance [expr { $track - $pin_y }]
+    if { ($row == "south" && $distance > 0) || ($row == "north" && $distance < 0) } {
+      if { $shift eq "" || abs($distance) < abs($shift) } {
+        set shift $distance
+      }
+    }
+  }
+  return $shift
+}
+
 dict for {row numbers} $rows {
   if { $row == "north" } {
     set y [expr { [$core yMax] - $height }]
@@ -57,9 +78,11 @@ dict for {row numbers} $rows {
     set inst [dict get $by_number [lindex $numbers $column]]
     $inst setOrient [lindex [dict get $orients $row] $column]
     $inst setLocation [lindex $columns $column] $y
+    $inst setLocation [lindex $columns $column] [expr { $y + [track_shift $inst $row] }]
     $inst setPlacementStatus FIRM
     puts [format "flow: SRAM %d %s at (%.3f, %.3f) %s" [lindex $numbers $column] [$inst getName] \
-      [expr { double([lindex $columns $column]) / $dbu }] [expr { double($y) / $dbu }] [$inst getOrient]]
+      [expr { double([lindex $columns $column]) / $dbu }] [expr { double([lindex [$inst getLocation] 1]) / $dbu }] \
+      [$inst getOrient]]
   }
 }
 

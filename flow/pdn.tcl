@@ -14,9 +14,46 @@ set pitch $::env(STRAP_PITCH_M8)
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 pairs as far as they can stand from the SRAM pin edges
+# A pair beside the pins puts its via stacks down to the rails within a few
+# tens of nm of the M4 pins and shuts the router out of them. The offset is
+# the middle of the widest gap between the edges, taken modulo the pitch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [[$block getCoreArea] xMin]
+set m5_pitch 5.4
+set m5_pair [expr { 0.12 + 0.072 + 0.12 }]
+set edges {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin [[$inst findITerm clk] getBBox]
+  set edge [expr { abs([$pin xMin] - [$box xMin]) < abs([$box xMax] - [$pin xMax]) ? [$box xMin] : [$box xMax] }]
+  lappend edges [expr { fmod(double($edge - $core_x) / $dbu, $m5_pitch) }]
+}
+set edges [lsort -real $edges]
+lappend edges [expr { [lindex $edges 0] + $m5_pitch }]
+set widest 0.0
+set m5_offset 0.3
+for { set i 0 } { $i < [llength $edges] - 1 } { incr i } {
+  set gap [expr { [lindex $edges $i+1] - [lindex $edges $i] }]
+  if { $gap > $widest } {
+    set widest $gap
+    set middle [expr { [lindex $edges $i] + $gap / 2 - $m5_pair / 2 }]
+    set m5_offset [expr { round(fmod($middle, $m5_pitch) / 0.012) * 0.012 }]
+  }
+}
+puts [format "flow: M5 pairs at offset %.3f um, %.2f um clear of the SRAM pin edges" \
+  $m5_offset [expr { ($widest - $m5_pair) / 2 }]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 6.0
+# M7 pairs every two M8 pitches: current from an M9 pin runs at most a quarter
+# of the M9 pitch along the narrow M8 straps before it turns down, which keeps
+# the SRAMs at the east end within the drop limit
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { $pitch - 0.544 }] -pitch [expr { 2 * $pitch }] -offset 6.0
 add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing [expr { $pitch / 2 - 0.4 }] -pitch $pitch -offset 0.07
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 1.0 -extend_to_boundary
 

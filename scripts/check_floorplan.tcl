@@ -79,11 +79,13 @@ check [expr { $utilization >= $target - 1 && $utilization <= $target + 8 }] \
 check [expr { [llength $macros] == 8 }] "[llength $macros] SRAMs"
 set north {}
 set south {}
+# a row stands up to one M4 track pitch off its edge, to put the pins on tracks
+set track_pitch [expr { round(0.048 * $dbu) }]
 foreach inst $macros {
   set box [$inst getBBox]
-  if { [$box yMax] == [$core yMax] } {
+  if { [$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] <= $track_pitch } {
     lappend north [list [$box xMin] $inst]
-  } elseif { [$box yMin] == [$core yMin] } {
+  } elseif { [$box yMin] - [$core yMin] >= 0 && [$box yMin] - [$core yMin] <= $track_pitch } {
     lappend south [list [$box xMin] $inst]
   } else {
     check 0 "SRAM [$inst getName] lies on neither the north nor the south core edge"
@@ -162,7 +164,7 @@ foreach row {north south} {
     foreach tap $taps {
       set box [$tap getBBox]
       if { [$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin] &&
-           [$box yMin] >= [$west yMin] && [$box yMax] <= [$west yMax] } {
+           [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax] } {
         incr count
       }
     }
