@@ -28,9 +28,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PORTIA_SHIFT_SDC=$(abspath $(PORTIA_SHIFT_SDC)) PORTIA_OUTLINE=$(abspath $(PORTIA_OUTLINE))
 ORFS_RUN = $(ORFS) -f $(CURDIR)/tools/flow.mk FLOW_INNER=1
 
-.PHONY: place check-floorplan flow-outline flow-synth flow-floorplan flow-place flow-image flow-clean
+.PHONY: place cts grt route final insertion-delay insertion-delay-routed routed-timing layout-image check-floorplan flow-outline flow-synth flow-floorplan flow-place flow-image flow-clean
 
 place: $(PLACED_DEF)
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 flow-outline: $(PORTIA_OUTLINE)
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -95,26 +99,89 @@ flow-image: $(FLOW_WORK)/placed.png
 $(FLOW_WORK)/placed.png: $(PLACED_DEF) flow/image.tcl
 	$(ORFS_RUN) flow-image PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $@)
 
+# clock tree, with timing repair in its closing hook
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# global route with repair, detailed route, fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final database and the DEF that sign-off reads
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/supply_rc.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS merged with the platform's cells and layer map
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# compute-clock insertion delay against the specification's bound, after the
+# tree and on the routed design
+INSERTION_LIMIT ?= 350
+insertion-delay: $(FLOW_WORK)/checks/insertion_cts.log
+insertion-delay-routed: $(FLOW_WORK)/checks/insertion_final.log
+
+$(FLOW_WORK)/checks/insertion_cts.log: $(FLOW_RESULTS)/4_cts.odb scripts/insertion_delay.tcl
+	mkdir -p $(dir $@)
+	$(ORFS_RUN) flow-insertion INSERTION_DB=$(abspath $<) INSERTION_SDC=$(abspath $(PORTIA_SDC)) \
+		INSERTION_LIMIT=$(INSERTION_LIMIT) INSERTION_LOG=$(abspath $@)
+
+$(FLOW_WORK)/checks/insertion_final.log: $(FLOW_RESULTS)/6_final.def scripts/insertion_delay.tcl
+	mkdir -p $(dir $@)
+	$(ORFS_RUN) flow-insertion INSERTION_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+		INSERTION_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) INSERTION_SDC=$(abspath $(PORTIA_SDC)) \
+		INSERTION_LIMIT=$(INSERTION_LIMIT) INSERTION_LOG=$(abspath $@)
+
+# timing of the routed design, both modes at both corners
+routed-timing: $(FLOW_RESULTS)/6_final.def flow/routed_timing.tcl $(PORTIA_SDC) $(PORTIA_SHIFT_SDC)
+	for entry in func:$(abspath $(PORTIA_SDC)) shift:$(abspath $(PORTIA_SHIFT_SDC)); do \
+	  for corner in slow fast; do \
+	    $(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
+	      RUN_LOG=6_timing_$${entry%%:*}_$$corner TIMING_MODE=$${entry%%:*} TIMING_CORNER=$$corner \
+	      TIMING_SDC=$${entry#*:} || exit 1; \
+	  done; \
+	done
+
+# picture of the routed design
+layout-image: $(FLOW_WORK)/layout.png
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def flow/routed_image.tcl
+	$(ORFS_RUN) flow-image IMAGE_SCRIPT=$(CURDIR)/flow/routed_image.tcl \
+		FINAL_DEF=$(abspath $(FLOW_RESULTS)/6_final.def) IMAGE=$(abspath $@)
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 else
 
 # inside the ORFS make, with an exit status that survives the log
-.PHONY: flow-run flow-check flow-image
+.PHONY: flow-run flow-check flow-image flow-insertion
 flow-run:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(OPENROAD_CMD) -no_splash $(RUN_SCRIPT) > $(LOG_DIR)/$(RUN_LOG).log 2>&1 || \
 		{ tail -40 $(LOG_DIR)/$(RUN_LOG).log; exit 1; }
 	grep -h "^flow:" $(LOG_DIR)/$(RUN_LOG).log || true
 
+flow-insertion:
+	rm -f $(INSERTION_LOG)
+	$(OPENROAD_CMD) -no_splash $(CURDIR)/scripts/insertion_delay.tcl > $(INSERTION_LOG).new 2>&1; \
+		status=$$?; grep -h "^insertion:" $(INSERTION_LOG).new || tail -20 $(INSERTION_LOG).new; \
+		test $$status -eq 0 && grep -q "^insertion: pass" $(INSERTION_LOG).new
+	mv $(INSERTION_LOG).new $(INSERTION_LOG)
+
 flow-check:
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/scripts/check_floorplan.tcl \
 		> $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	cat $(LOG_DIR)/check_floorplan.log
 
+IMAGE_SCRIPT ?= $(CURDIR)/flow/image.tcl
 flow-image:
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/flow/image.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(IMAGE_SCRIPT) \
 		> $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 
 endif
