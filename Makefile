@@ -44,6 +44,26 @@ early: place
 ci:
 	bash .ci/run
 
+# from the RTL to GDS, then the whole sign-off and the project's own checks;
+# every step runs, and the failures are listed at the end
+FINAL_DIR := build/flow/results/asap7/portia_blw/base
+SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff
+SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
+SIGNOFF_FINAL := NETLIST=$(FINAL_DIR)/6_final.v DEF=$(FINAL_DIR)/6_final.def \
+	XCHECK_NETLISTS="synth=build/synth/portia_blw.v routed=$(FINAL_DIR)/6_final.v"
+
+signoff: final layout-image
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(SIGNOFF_FINAL) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 include tools/synth.mk
 include tools/flow.mk
 include mk/views.mk

@@ -128,9 +128,16 @@ and 18 pitches (97.2 um) give a die nearest twice as wide as tall:
 
 The rows end flush at the core's east edge, so that no short row is left
 beside them, which puts their start 3 um west of centre rather than the
-plan's 10 um. The outline is computed by ``flow/outline.tcl`` from the
-synthesized netlist until RTL freeze, when it is written into the flow's
-settings and never grows.
+plan's 10 um. Each row sits within one M4 track of the core edge, so that
+the SRAM pins fall on routing tracks.
+
+The RTL is frozen at commit eef5c8f. Its synthesis has 46,175 cells
+(46,167 standard cells and the 8 SRAMs), and the scan netlist 7,155.2 um2
+of standard-cell area. The outline above, 197.91 by 97.2 um (19,237 um2),
+was derived from that netlist by ``flow/outline.tcl`` and is written into
+``flow/outline.mk``, which the flow reads in place of its own estimate. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 The samples enter on the west edge and the decisions leave on the east, so
 the slicer, loop unit, near tail and estimate form one cluster west of
@@ -172,7 +179,11 @@ Power grid
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 and M8 and M9 straps joined through vias on M7, with the supply pins on M9.
-M5 straps run over the SRAMs, whose supply pins are on M4. The static drop
+M5 straps run over the SRAMs, whose supply pins are on M4, and fall in the
+widest gap between the SRAM signal pins, so their via stacks leave the pins
+reachable. M7 straps repeat every 10.8 um. At 21.6 um the east end of the
+die had no VSS strap on M7 near an M9 strap, current ran along the narrow M8
+straps, and the drop at SRAM 3 reached 2.35%. The static drop
 limit is 2% of the supply on each rail. Sign-off adds 1.5 mW for each SRAM to
 the SRAM Liberty's own clock energy, about 3 mW at 1.125 GHz, so the grid is
 designed for nearly 4.7 mW an SRAM.
