@@ -91,6 +91,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,175
      - 9,354
 
+   * - r08
+     - eef5c8f
+     - routed, whole sign-off
+     - +28.5 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 51,990 placed
+     - 7,693
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
