@@ -102,6 +102,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 51,990 placed
      - 7,693
 
+   * - r09
+     - eef5c8f, outline frozen (d98aa0f), make signoff
+     - routed, whole sign-off PASS
+     - +28.5 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 46,167 synthesized
+     - 7,693
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
