@@ -207,7 +207,7 @@ SRAM gets its own SLVT buffer, fed from the tree net whose arrival matches
 the register mean. In run r09 the registers see the clock 199.6 ps after the
 pin on average at SS, the 48 registers ahead of the root gate 3.7 ps from
 that mean, and the SRAM clock pins 230.9 to 239.8 ps, within the 350 ps
-bound. The root gate's enable has 172.8 ps of slack at SS.
+bound. In run r08 the root gate's enable had 172.8 ps of slack at SS.
 
 Idle is the compute clock stopped at the root while packets for other ports
 are forwarded at full rate. Its standard-cell power is bounded at 15% of the
