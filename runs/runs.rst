@@ -113,6 +113,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,167 synthesized
      - 7,693
 
+   * - r10
+     - 810e893, clean clone through CI
+     - placement
+     - -46.5
+     - -507.7
+     - -2.4
+     - not routed
+     - not routed
+     - 46,175
+     - 9,354
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -122,3 +133,16 @@ with the same settings and four threads, yet their placed slack differs by
 (``u_far_tail.u_config.step_far[2]`` to ``u_far_tail.u_update.write_data[9]``),
 on 9 endpoints. Both stay within the 44 ps (5% of the period) that placement
 may miss by, and repair after the clock tree is left to close the rest.
+
+r10 placed the frozen netlist with the grid and SRAM-row changes of r08.
+The far tail's tap update (``u_far_tail.u_config.step_far[2]`` to
+``u_far_tail.u_update.write_data[41]``) again limits placed timing, now
+2.5 ps beyond the 44 ps that placement may miss by, on 33 endpoints. The
+repair after the clock tree closes it: the routed layout of the same
+settings signs off with +28.5 ps (r09). The path runs from the step
+register through the regressor's shift, a 25-bit addition and the
+saturation into the write-back register in one cycle, although the tap
+SRAMs leave two cycles between a read and its write-back. That is the first
+place to look if placed timing must hold its 5% in every run, and it would
+take an RTL change, which the freeze now asks a report for; this record is
+that report.
