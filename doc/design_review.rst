@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from a reading of the plan and
-the requirements alone. Each finding below came with a failing case. The plan
-and the specification were fixed as stated, and no requirement was eased.
-The last column names the test or run that covers the finding. Runs of the
-testbench are named by their plusargs.
+Before design work the plan was examined by readers who had only the
+requirements and the plan, and a second time later in the same way. Each
+finding below came with a failing case. The plan and the specification were
+fixed as stated, and no requirement was eased. The last column names the
+test or run that covers the finding. Runs of the testbench are named by
+their plusargs, and each of them passes on the RTL of the frozen design.
 
 First review
 ------------

@@ -11,7 +11,7 @@ floorplan, the power grid, scan and the sign-off corners.
 The practice of fixing every register and bus width in a bit-true
 fixed-point model before the RTL, and of matching the hardware against it
 result by result, follows "MetaCore: An Application-Specific Programmable DSP
-Development System" (section IV, design generation from a verified
+Development System" (section IV, design generation from the processor
 specification) and the SensASIP platform paper (section 4.4, the bit-true
 and cycle-true model ahead of the RTL configuration).
 
