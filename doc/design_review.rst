@@ -49,27 +49,27 @@ First review
      - An RVT clock tree with an RVT root gate inserts about 440 ps, beyond the 350 ps bound.
      - serious
      - Clock buffers and every clock gate are SLVT, flops LVT, and the tree is built with an upper-metal wire model.
-     - insertion-delay script after the clock tree
+     - insertion-delay script after the clock tree: 239.8 ps at SS, SRAM clock pins included (r09)
    * - R7
      - The idle controller's flops ahead of the root gate see the clock about 250 ps before the gated registers, beyond the port-register skew bound.
      - minor
      - The tree balances the ungated branch to the mean arrival, which still leaves about 500 ps for the root gate's enable.
-     - sign-off ``clocks`` check and the root-gate enable path in the timing report
+     - sign-off ``clocks`` check (port-register skew 14.5 ps, r09); registers ahead of the gate 3.7 ps from the mean (r09); root-gate enable slack 172.8 ps (r08)
    * - R8
      - With 1.8 ns delays on both edges, the packet path of two stacked copies needs 4.4 ns in a 4 ns period.
      - minor
      - North and south pins are registered and constrained to 2.0 ns each.
-     - stacked-pair timing from the Liberty views
+     - stacked-pair check: the joined packet paths leave 3.28 ns of the 4 ns period at SS (r09)
    * - R9
      - A row of four SRAMs with tapped channels is longer than the east half of the die.
      - minor
      - Each row is two facing pairs, the inner two back to back, starting about 10 um west of centre.
-     - floorplan check script, sign-off tap rule in the early run
+     - floorplan check script and the sign-off tap rule in the early run, both in CI
    * - R10
      - The compute domain has over 6,000 flops and the management domain about 500, so eight equal chains would cross domains.
      - minor
      - Seven compute chains balanced among themselves and one management chain.
-     - floorplan check script (chain lengths), scan shift simulation
+     - scan shift simulation: chains of 1046 (six), 1047 and 270 flops, none across domains (r09)
 
 Second review
 -------------
