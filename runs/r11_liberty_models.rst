@@ -43,6 +43,6 @@ latency, so no model of this form can match them. The packet inputs differ
 by 5 to 13 ps on the deepest input paths of the packet node, where the
 router's delay calculation on complex AO and OA gates gives longer delays
 than the sign-off timer with the same SPEF, load and input slew; the models
-agree with the router's own timing within 0.1 ps. The error there is on the
-safe side except for one hold arc of ``pkt_in_valid``, which the model
-reads 7 ps pessimistic.
+agree with the router's own timing within 0.1 ps. The models are
+pessimistic on every one of these arcs. On one hold arc of ``pkt_in_valid``
+that shows as -2.5 ps in the model where the macro has +4.6 ps.
