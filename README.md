@@ -54,7 +54,8 @@ figure, with excerpts of the sign-off report. Flat timing across a
 hierarchy does not apply: the macro is one flat level with no hardened
 partition.
 
-![Stacked pair](doc/stacked_pair.png)
+A picture of two copies stepped vertically, with their M9 straps running on
+across the seam, is in `doc/stacked_pair.png`.
 
 ## What is closed and what is open
 
