@@ -127,9 +127,11 @@ hold repair. Area is standard-cell area without the SRAMs.
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
-r06 and r07 placed the same netlist, byte for byte, into the same outline
-with the same settings and four threads, yet their placed slack differs by
-39 ps. The worst path of r07 is the far tail's tap update
+r06 and r07 placed the same netlist, byte for byte, into the same outline,
+yet their placed slack differs by 39 ps. r06 ran in the working tree, where
+edits to the later stages of the flow were not yet committed, and r07 in a
+clean clone of its commit; the two runs' other inputs were not compared file
+by file. The worst path of r07 is the far tail's tap update
 (``u_far_tail.u_config.step_far[2]`` to ``u_far_tail.u_update.write_data[9]``),
 on 9 endpoints. Both stay within the 44 ps (5% of the period) that placement
 may miss by, and repair after the clock tree is left to close the rest.
@@ -146,3 +148,6 @@ SRAMs leave two cycles between a read and its write-back. That is the first
 place to look if placed timing must hold its 5% in every run, and it would
 take an RTL change, which the freeze now asks a report for; this record is
 that report.
+A second clean clone of a later commit with the same layout scripts placed
+the design again with exactly -46.5 ps, so placement repeats for equal
+inputs.
