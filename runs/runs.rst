@@ -148,6 +148,7 @@ SRAMs leave two cycles between a read and its write-back. That is the first
 place to look if placed timing must hold its 5% in every run, and it would
 take an RTL change, which the freeze now asks a report for; this record is
 that report.
+
 A second clean clone of a later commit with the same layout scripts placed
 the design again with exactly -46.5 ps, so placement repeats for equal
 inputs.
