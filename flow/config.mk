@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)scan_stitch.tcl
+export POST_RESIZE_TCL = $(LAYOUT_DIR)place_repair.tcl
 export SCAN_CHAINS_COMPUTE = 7
 export SCAN_CHAINS_MANAGEMENT = 1
 export TNS_END_PERCENT = 100
