@@ -5,6 +5,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/portia_blw.toml
 THREADS ?= 4
+# the flow's installation, for a shell that does not set it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: help vectors check-vectors model-test bench ci signoff early check-floorplan handoff clean
 
