@@ -67,6 +67,7 @@ signoff: final layout-image
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+include mk/content.mk
 include tools/synth.mk
 include tools/flow.mk
 include mk/views.mk
