@@ -35,43 +35,43 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
-flow-outline: $(PORTIA_OUTLINE)
+flow-outline: $(call content,$(PORTIA_OUTLINE))
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 
 # outline from the netlist's area, until frozen
-$(FLOW_WORK)/outline.mk: $(PORTIA_NETLIST) flow/outline.tcl $(FLOW_CONFIG)
+$(FLOW_WORK)/outline.mk: $(call content,$(PORTIA_NETLIST)) $(call content,flow/outline.tcl) $(call content,$(FLOW_CONFIG))
 	mkdir -p $(FLOW_WORK)
 	$(ORFS_RUN) flow-run PORTIA_OUTLINE=/dev/null OUTLINE_FILE=$(abspath $@).new \
 		RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG=0_outline
 	mv $@.new $@
 
 # netlist into the database
-$(FLOW_RESULTS)/1_synth.odb: $(PORTIA_NETLIST) $(PORTIA_SDC) $(PORTIA_OUTLINE) $(FLOW_CONFIG)
+$(FLOW_RESULTS)/1_synth.odb: $(call content,$(PORTIA_NETLIST)) $(call content,$(PORTIA_SDC)) $(call content,$(PORTIA_OUTLINE)) $(call content,$(FLOW_CONFIG))
 	mkdir -p $(FLOW_RESULTS)
 	cp $(PORTIA_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(PORTIA_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # floorplan: outline, pins and scan flops, macros, taps, grid
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/pins.tcl flow/scan_replace.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,flow/pins.tcl) $(call content,flow/scan_replace.tcl)
 	$(ORFS) do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(call content,flow/macros.tcl)
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(call content,flow/tapcell.tcl)
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(call content,flow/pdn.tcl)
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # placement: global placement and scan stitching, repair, legalization
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,flow/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(call content,flow/place_repair.tcl)
 	$(ORFS) do-3_4_place_resized
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
@@ -79,8 +79,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 
 # checks on the placed design, timing in both modes, DEF for the early sign-off
 # run and netlist for the equivalence check
-$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb flow/placed_checks.tcl flow/supply_rc.tcl \
-		flow/placed_timing.tcl $(PORTIA_SHIFT_SDC)
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(call content,flow/placed_checks.tcl) $(call content,flow/supply_rc.tcl) \
+		$(call content,flow/placed_timing.tcl) $(call content,$(PORTIA_SHIFT_SDC))
 	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/placed_checks.tcl RUN_LOG=3_6_checks \
 		PLACED_DEF=$(abspath $@).new PLACED_VERILOG=$(abspath $(PLACED_NETLIST))
 	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG=3_7_timing_func \
@@ -96,11 +96,11 @@ check-floorplan: $(PLACED_DEF)
 
 # picture of the placed design
 flow-image: $(FLOW_WORK)/placed.png
-$(FLOW_WORK)/placed.png: $(PLACED_DEF) flow/image.tcl
+$(FLOW_WORK)/placed.png: $(PLACED_DEF) $(call content,flow/image.tcl)
 	$(ORFS_RUN) flow-image PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $@)
 
 # clock tree, with timing repair in its closing hook
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl) $(call content,flow/post_cts.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
 # global route with repair, detailed route, fill cells
@@ -114,7 +114,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, final database and the DEF that sign-off reads
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/supply_rc.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(call content,flow/supply_rc.tcl)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS merged with the platform's cells and layer map
@@ -127,12 +127,12 @@ INSERTION_LIMIT ?= 350
 insertion-delay: $(FLOW_WORK)/checks/insertion_cts.log
 insertion-delay-routed: $(FLOW_WORK)/checks/insertion_final.log
 
-$(FLOW_WORK)/checks/insertion_cts.log: $(FLOW_RESULTS)/4_cts.odb scripts/insertion_delay.tcl
+$(FLOW_WORK)/checks/insertion_cts.log: $(FLOW_RESULTS)/4_cts.odb $(call content,scripts/insertion_delay.tcl)
 	mkdir -p $(dir $@)
 	$(ORFS_RUN) flow-insertion INSERTION_DB=$(abspath $<) INSERTION_SDC=$(abspath $(PORTIA_SDC)) \
 		INSERTION_LIMIT=$(INSERTION_LIMIT) INSERTION_LOG=$(abspath $@)
 
-$(FLOW_WORK)/checks/insertion_final.log: $(FLOW_RESULTS)/6_final.def scripts/insertion_delay.tcl
+$(FLOW_WORK)/checks/insertion_final.log: $(FLOW_RESULTS)/6_final.def $(call content,scripts/insertion_delay.tcl)
 	mkdir -p $(dir $@)
 	$(ORFS_RUN) flow-insertion INSERTION_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 		INSERTION_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) INSERTION_SDC=$(abspath $(PORTIA_SDC)) \
@@ -150,7 +150,7 @@ routed-timing: $(FLOW_RESULTS)/6_final.def flow/routed_timing.tcl $(PORTIA_SDC) 
 
 # picture of the routed design
 layout-image: $(FLOW_WORK)/layout.png
-$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def flow/routed_image.tcl
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def $(call content,flow/routed_image.tcl)
 	$(ORFS_RUN) flow-image IMAGE_SCRIPT=$(CURDIR)/flow/routed_image.tcl \
 		FINAL_DEF=$(abspath $(FLOW_RESULTS)/6_final.def) IMAGE=$(abspath $@)
 

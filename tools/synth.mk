@@ -17,7 +17,7 @@ SYNTH_LIBERTY := $(foreach vt,LVT RVT SLVT, \
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).func.sdc $(SYNTH_DIR)/$(SYNTH_TOP).shift.sdc
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) constraints/common.sdc
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call content,tools/synth.tcl) $(call content,$(SYNTH_RTL)) $(call content,$(SYNTH_SDC)) $(call content,constraints/common.sdc)
 	@rm -rf $@ $(SYNTH_DIR)/hints $(SYNTH_DIR)/summary.txt
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
@@ -64,7 +64,7 @@ eqcheck: eqcheck-synth eqcheck-placed
 
 eqcheck-synth: $(EQCHECK_DIR)/synth/pass
 
-$(EQCHECK_DIR)/synth/pass: $(SYNTH_DIR)/$(SYNTH_TOP).v tools/eqcheck/synth.yaml
+$(EQCHECK_DIR)/synth/pass: $(SYNTH_DIR)/$(SYNTH_TOP).v $(call content,tools/eqcheck/synth.yaml)
 	$(call eqcheck_job,$(EQCHECK_DIR)/synth,$<,tools/eqcheck/synth.yaml,)
 
 # the placed netlist carries scan: scan_en is held low, and scan_out is compared nowhere
@@ -72,7 +72,7 @@ PLACED_NETLIST ?= build/flow/$(SYNTH_TOP).placed.v
 
 eqcheck-placed: $(EQCHECK_DIR)/placed/pass
 
-$(EQCHECK_DIR)/placed/pass: $(PLACED_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).v tools/eqcheck/placed.yaml tools/eqcheck/remove_output.py
+$(EQCHECK_DIR)/placed/pass: $(PLACED_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).v $(call content,tools/eqcheck/placed.yaml) $(call content,tools/eqcheck/remove_output.py)
 	$(call eqcheck_job,$(EQCHECK_DIR)/placed,$<,tools/eqcheck/placed.yaml,scan_out)
 
 # written by the layout flow's placement

@@ -4,8 +4,8 @@ VIEWS_LAYPNR = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
 # one session a corner: with several corners loaded, every model would get the
 # slow corner's clock-to-output delays; the asynchronous inputs' setup arcs
 # then come from the session's second, ideal-clock model
-$(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef: $(VIEWS_ODB_FILE) $(VIEWS_SDC) scripts/write_views.tcl \
-		tools/views_timing.tcl scripts/async_arcs.py
+$(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef: $(VIEWS_ODB_FILE) $(call content,$(VIEWS_SDC)) $(call content,scripts/write_views.tcl) \
+		$(call content,tools/views_timing.tcl) $(call content,scripts/async_arcs.py)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $* corner from $(VIEWS_ODB), log in $(VIEWS_DIR)/views_$*.log"
 	@async=$$($(PYTHON) scripts/async_arcs.py --list --sdc $(VIEWS_SDC)) || exit 1; \
@@ -18,7 +18,7 @@ $(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef: $(VIEWS_ODB_FI
 	$(PYTHON) scripts/async_arcs.py --sdc $(VIEWS_SDC) --ideal $(VIEWS_DIR)/$(VIEWS_TOP)_$*.async.lib \
 	  $(VIEWS_DIR)/$(VIEWS_TOP)_$*.lib
 
-$(VIEWS_NETLIST) $(VIEWS_LEF) &: $(VIEWS_ODB_FILE) scripts/write_abstract.tcl
+$(VIEWS_NETLIST) $(VIEWS_LEF) &: $(VIEWS_ODB_FILE) $(call content,scripts/write_abstract.tcl)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: netlist and abstract from $(VIEWS_ODB), log in $(VIEWS_DIR)/abstract.log"
 	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(strip $(VIEWS_LIBERTY_ss))" \
