@@ -204,9 +204,9 @@ Before the tree is built, the root gate, the idle controller and its
 enable logic are fixed beside the ``clk`` pin, clock wires are modelled on
 M5, and the SRAM clock pins are taken off the clock net. After the tree each
 SRAM gets its own SLVT buffer, fed from the tree net whose arrival matches
-the register mean. In run r09 the registers see the clock 199.6 ps after the
-pin on average at SS, the 48 registers ahead of the root gate 3.7 ps from
-that mean, and the SRAM clock pins 230.9 to 239.8 ps, within the 350 ps
+the register mean. In run r13 the registers see the clock 202.7 ps after the
+pin on average at SS, the 48 registers ahead of the root gate 7.3 ps from
+that mean, and the SRAM clock pins 221.3 to 243.6 ps, within the 350 ps
 bound. In run r08 the root gate's enable had 172.8 ps of slack at SS.
 
 Idle is the compute clock stopped at the root while packets for other ports
@@ -225,3 +225,18 @@ flop has only an inverted output, so every link inverts, and a chain's
 output is its input inverted when its length is odd. The chains are stitched by
 location after global placement. Every clock gate has its test enable on
 ``scan_en``, which gets a buffer tree.
+
+Timing models
+-------------
+
+The macro is handed off with a Liberty model at each of SS, TT and FF, each
+written in a session that holds only that corner's libraries, from the
+routed database with its extracted parasitics and from the functional
+constraints without ``set_driving_cell``, so that the clock port's driver is
+not counted into every arc. The models are written with each input of a
+gate timed alone, as the sign-off timer times them. The reset inputs are
+bounded inside the macro by ``set_max_delay -ignore_clock_latency``, which
+no Liberty arc carries, so their setup arcs come from a second model of the
+same session with ideal clocks, each clock slewed as the tree slews it at
+the capturing register. Every port arc then lies within 5 ps of the macro's
+own timing (0.57 ps at worst in run r13).

@@ -46,3 +46,9 @@ than the sign-off timer with the same SPEF, load and input slew; the models
 agree with the router's own timing within 0.1 ps. The models are
 pessimistic on every one of these arcs. On one hold arc of ``pkt_in_valid``
 that shows as -2.5 ps in the model where the macro has +4.6 ps.
+
+Later finding (r13): the packet inputs' difference came from the router
+timing a gate's inputs that switch together as one event, not from its
+delay calculation, and the reset pins' models were optimistic by the clock
+latency, not pessimistic. ``r13_liberty_models.rst`` gives the trace and the
+fix, with which every arc lies within 0.6 ps.

@@ -124,6 +124,28 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,175
      - 9,354
 
+   * - r12
+     - e500660, setup repair at placement; clean clone through CI, then make signoff
+     - routed, whole sign-off PASS
+     - +37.3 placed; +27.5 (sign-off, SS)
+     - 0
+     - -2.4 placed; +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 46,175 synthesized, 51,560 routed
+     - 7,639.5 routed
+
+   * - r13
+     - 81a5134, make signoff from an empty build folder
+     - routed, whole sign-off PASS, every own check passes
+     - +27.5 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 46,167 synthesized
+     - 7,639.5
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -152,3 +174,11 @@ that report.
 A second clean clone of a later commit with the same layout scripts placed
 the design again with exactly -46.5 ps, so placement repeats for equal
 inputs.
+
+r12 took up that report without an RTL change: a setup repair on the
+placement's wire estimate, after resizing and before detailed placement,
+placed the same netlist at +37.3 ps, and a second clean clone repeated it
+exactly. The routed layout signs off as r09 did. r13 rebuilt everything from
+an empty build folder with the new Liberty model scripts and repeated r12's
+layout and sign-off figures exactly; its records are in
+``r12_placement_repair.rst`` and ``r13_liberty_models.rst``.

@@ -13,39 +13,39 @@ ASAP7 with eight fakeram7_128x64 SRAMs, in a fixed outline of 197.91 by
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed macro of run r09: the SRAM rows along the north
+The picture is the routed macro of run r13: the SRAM rows along the north
 and south edges, the datapath cluster west of centre, the far-tail lanes
 between the rows and the clock tree in colour.
 
-**The design is not signed off.** `make signoff` (run r09) gives SIGNOFF
-PASS from the sign-off command, with 28 checks passing, and every check of
-the project's own passes except the Liberty models, which miss the 5 ps
-target on 15 port arcs at SS. That miss stands in `signoff/pending`.
+**Signed off.** `make signoff` (run r13, commit 81a5134, from an empty build
+folder) gives SIGNOFF PASS from the sign-off command, with 28 checks passing,
+and every check of the project's own passes. `signoff/pending` is empty.
 
 ## Targets
 
-All figures are from run r09, `make signoff` on the frozen RTL (eef5c8f) and
+All figures are from run r13, `make signoff` on the frozen RTL (eef5c8f) and
 outline (d98aa0f), unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, functional mode | slack >= 0 at SS, TT, FF | +28.5 ps (SS), +262.4 ps (TT), +301.8 ps (FF) | sign-off slack |
-| Setup, shift mode | slack >= 0 | +361.9 ps (SS) | sign-off slack |
-| Hold, both modes | slack >= 0 | +6.7 ps (FF), +14.1 ps (TT), +26.5 ps (SS) | sign-off slack |
-| Compute-clock insertion delay, SS with OCV | at most 350 ps | 239.8 ps at SRAM 2's clock pin, registers 199.6 ps on average | `make insertion-delay-routed` |
-| Clock skew and port-register skew | sign-off's bounds | 26.6 ps, 14.5 ps; ungated branch 3.7 ps from the mean | sign-off clocks, insertion script |
-| SLVT share | at most 32% of cells | 10.9% (5,688 of 51,990) | `make slvt-share` |
-| Idle standard-cell power, SS | at most 15% of full load | 6.6% (1.35 of 20.36 mW) | `make idle-ratio` |
-| Static IR drop | at most 2% per rail | 1.12% (7.8 mV) | sign-off ir |
-| Liberty models SS, TT, FF | every port arc within 5 ps | 15, 7 and 6 arcs beyond 5 ps; worst 191 ps on `rst_n` at SS (open) | `make check-liberty` |
-| Stacked pair | north pins meet south twins, straps repeat | 28 of 28 pins, 19 M9 and 36 M8 straps across the seam; packet margin 3.28 ns at SS | `make check-stack` |
+| Setup, functional mode | slack >= 0 at SS, TT, FF | +27.5 ps (SS), +263.4 ps (TT), +325.5 ps (FF) | sign-off slack |
+| Setup, shift mode | slack >= 0 | +388.6 ps (SS) | sign-off slack |
+| Hold, both modes | slack >= 0 | +8.4 ps (FF), +15.2 ps (TT), +27.9 ps (SS) | sign-off slack |
+| Placed setup, functional mode, SS | within 5% of 888 ps (WNS >= -44 ps) | +37.3 ps, TNS 0 (r12 and CI at 81a5134) | placed timing, `bash .ci/run` |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 243.6 ps at SRAM 3's clock pin, registers 202.7 ps on average | `make insertion-delay-routed` |
+| Port-register skew and clock slew | sign-off's bounds | 12.9 ps at SS (bound 44.4 ps); slew 30.8 ps at TT (bound 60 ps) | sign-off clocks |
+| SLVT share | at most 32% of cells | 8.6% (4,446 of 51,560) | `make slvt-share` |
+| Idle standard-cell power, SS | at most 15% of full load | 6.1% (1.22 of 20.04 mW) | `make idle-ratio` |
+| Static IR drop | at most 2% per rail | 1.11% (7.8 mV, VSS) | sign-off ir |
+| Liberty models SS, TT, FF | every port arc within 5 ps | 0 of 608 arcs beyond 5 ps at each corner; worst 0.57 ps (SS) | `make check-liberty` |
+| Stacked pair | north pins meet south twins, straps repeat | 28 of 28 pins, 19 M9 and 36 M8 straps across the seam; packet margin 3.31 ns at SS | `make check-stack` |
 | Throughput | 5,000 decisions per 1,000 cycles | 5,000 | sign-off bench, workload run |
 | Packet forwarding latency | at most 3 management cycles | 2 | sign-off bench, workload run |
-| Cell count | planned about 50,000, corrected to the count | 46,167 synthesized (NEAR_TAPS = 48), 51,990 placed | sign-off size, r02 |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 56.9% routed | `make utilization` |
-| Power, workload | | 48.1 mW (30.9 mW in the SRAMs) | sign-off power |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, a7333f3 |
+| Cell count | planned about 50,000, corrected to the count | 46,167 synthesized (NEAR_TAPS = 48), 51,560 routed | sign-off size, r02 |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 56.6% routed | `make utilization` |
+| Power, workload | | 48.0 mW at TT | sign-off power |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | sign-off mutants |
 | Scan | eight chains, none across domains | 1046 (six), 1047, 270 flops, each flushed | `make scan-shift` |
 | Four-state run | no unknown control output after reset | none, on RTL, synthesized and routed netlists | `make xcheck` |
 
@@ -62,16 +62,14 @@ across the seam, is in `doc/stacked_pair.png`.
 Closed: the specification with its model and vectors, the full RTL (frozen
 at eef5c8f), the self-checking testbench, the constraints of both modes,
 synthesis, scan, the floorplan, the power grid, the clock tree, routing,
-fill and GDS, the whole sign-off in both modes, and the project's own checks
-of insertion delay, SLVT share, utilization, idle power, the stacked pair,
-the scan shift through all eight chains and the four-state run.
+fill and GDS, the whole sign-off in both modes, the timing models, and the
+project's own checks of insertion delay, SLVT share, utilization, idle
+power, the Liberty models, the stacked pair, the scan shift through all
+eight chains and the four-state run.
 
-Open: the Liberty models' port arcs (`signoff/pending`). The reset pins are
-bounded inside the macro by a maximum delay that ignores clock latency,
-which no Liberty setup arc expresses, and the packet inputs differ by 5 to
-13 ps between the router's timer, which writes the models, and the sign-off
-timer. Three mutants survive and are shown to be unobservable in
-`doc/verification.rst`.
+Open: nothing is pending. Three mutants survive the bench; each is shown to
+be unobservable at the ports in `doc/verification.rst`, and one of them
+marks a gap in the specification that is listed there.
 
 ## Use
 
