@@ -43,13 +43,15 @@ outline (d98aa0f), unless the row says otherwise.
 | Packet forwarding latency | at most 3 management cycles | 2 | sign-off bench, workload run |
 | Cell count | planned about 50,000, corrected to the count | 46,167 synthesized (NEAR_TAPS = 48), 51,560 routed | sign-off size, r02 |
 | Utilization | 54% at the floorplan | 54.0% at the floorplan, 56.6% routed | `make utilization` |
-| Power, workload | | 48.0 mW at TT | sign-off power |
+| Power, workload | | 48.0 mW at TT, an estimate (typical-only SRAM view) | sign-off power |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | sign-off coverage |
 | Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | sign-off mutants |
 | Scan | eight chains, none across domains | 1046 (six), 1047, 270 flops, each flushed | `make scan-shift` |
 | Four-state run | no unknown control output after reset | none, on RTL, synthesized and routed netlists | `make xcheck` |
 
-The run records in `runs/` give the paths, causes and fixes behind each
+The kit's SRAM has a typical view only, derated by 10% each way at every
+corner, so slacks on SRAM paths and the SRAM power are estimates. The run
+records in `runs/` give the paths, causes and fixes behind each
 figure, with excerpts of the sign-off report. Flat timing across a
 hierarchy does not apply: the macro is one flat level with no hardened
 partition.
@@ -99,3 +101,4 @@ of the sign-off report are in `runs/`.
 - `doc/plan.rst`: clocks, budgets, memories, floorplan, grid, clock tree and scan
 - `doc/verification.rst`: the model, the vector files, the runs and the surviving mutants
 - `doc/design_review.rst`: review findings with the test or run for each
+- `doc/integration.rst`: hand-off views, stacking, clocks, resets, test and power for the chip
