@@ -90,7 +90,9 @@ step each one runs are in [tools/README.rst](tools/README.rst).
 | `make equivalence` | equivalence of the synthesized and placed netlists with the RTL |
 | `make checks`, `make check-liberty`, `make check-stack` | the project's own checks |
 
-Sign-off is configured in `signoff/portia_blw.toml`, which includes the
+Synthesis, the layout stages and the views restart when the content of a
+committed input changes, not its date, so a fresh checkout beside a kept
+`build/` folder redoes only what changed. Sign-off is configured in `signoff/portia_blw.toml`, which includes the
 specification's limits in `signoff/portia_blw.limits.toml`. Short excerpts
 of the sign-off report are in `runs/`.
 
