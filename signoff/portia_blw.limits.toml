@@ -82,3 +82,8 @@ min = 5000
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 3
+
+# outline frozen at RTL freeze from 54% utilization: 197.91 by 97.2 um, never grows
+[[goal]]
+figure = "die_area_um2"
+max = 19237.0
