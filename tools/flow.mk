@@ -28,12 +28,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PORTIA_SHIFT_SDC=$(abspath $(PORTIA_SHIFT_SDC)) PORTIA_OUTLINE=$(abspath $(PORTIA_OUTLINE))
 ORFS_RUN = $(ORFS) -f $(CURDIR)/tools/flow.mk FLOW_INNER=1
 
-.PHONY: place cts grt route final insertion-delay insertion-delay-routed routed-timing layout-image check-floorplan flow-outline flow-synth flow-floorplan flow-place flow-image flow-clean
+.PHONY: place cts grt route eco final insertion-delay insertion-delay-routed routed-timing layout-image check-floorplan flow-outline flow-synth flow-floorplan flow-place flow-image flow-clean
 
 place: $(PLACED_DEF)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 flow-outline: $(call content,$(PORTIA_OUTLINE))
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
@@ -103,15 +104,21 @@ $(FLOW_WORK)/placed.png: $(PLACED_DEF) $(call content,flow/image.tcl)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl) $(call content,flow/post_cts.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
-# global route with repair, detailed route, fill cells
+# global route with repair, detailed route, fill cells, routed ECO
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell
+
+# ECO on the routed database: repair at both corners on extracted parasitics,
+# legalization of the changed cells and routing of the changed nets only
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,flow/eco.tcl)
+	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG=5_4_eco
+	$(ORFS) do-5_route.sdc
 
 # extraction, final database and the DEF that sign-off reads
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(call content,flow/supply_rc.tcl)
