@@ -1,104 +1,336 @@
 Portia-BLW integration notes
 ============================
 
-What a chip integrator needs to place four macros in a column, clock,
-reset, test and power them. Ports, registers and cycle relations are in the
-interface specification; the floorplan and clocking are in the physical
-plan. Figures name the run that gave them.
+Portia-BLW is the baseline wander canceller and slicer of one 10GBASE-T1
+receiver port, hardened flat on ASAP7 as a macro of 197.91 by 97.2 um with
+eight fakeram7_128x64 SRAMs. The chip places four copies in a column between
+the equalizers and the FEC. The copies are joined by abutment, so that the
+packet stream and the scan chains pass from the south pins of one copy into
+the north pins of the next with no wire of the top. Behaviour is given in the
+Portia-BLW specification, ports and registers in the Portia-BLW interface,
+and the floorplan, power grid and clock tree in the Portia-BLW physical plan.
+Figures of the layout come from run r13 and are collected in the last
+section.
 
 Hand-off views
 --------------
 
-``make handoff`` writes them into ``build/handoff`` from the final routed
-database, with a ``SHA256SUMS`` file:
+``make handoff`` writes the views into ``build/handoff`` from the final
+routed database, with a ``SHA256SUMS`` file.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
+     - Rests on
    * - ``portia_blw.gds``
-     - layout with the kit's standard cells merged; the kit has no layout of the SRAM, whose cells stay empty
+     - layout with the kit's standard cells merged
+     - the kit has no layout of the SRAM, so the eight SRAM cells are empty
    * - ``portia_blw.lef``
-     - abstract: 197.91 by 97.2 um, signal pins on M4 to M7, VDD and VSS on M9, obstructions on M1 to M9
+     - abstract: outline, signal pins on M4 to M7, VDD and VSS on M9, obstructions on M1 to M9
+     - the routed database
    * - ``portia_blw_{ss,tt,ff}.lib``
      - timing models, one a corner
+     - the routed netlist and its parasitics, the functional constraints without ``set_driving_cell``, the kit's cell libraries of the corner, and the SRAM's typical view at every corner, derated by 10% each way
    * - ``portia_blw_{ss,tt,ff}.spef``
-     - extracted parasitics, for flat timing of the top
+     - parasitics, for flat timing of the top
+     - the routed database, extracted with the kit's one set of extraction rules
    * - ``portia_blw.v``
-     - routed netlist
+     - routed netlist, without fill and tap cells
+     - the routed database
    * - ``portia_blw.pins``
-     - pin order: edge, order, layer, offset and width of each signal pin
+     - pin order (see Pin order file)
+     - the abstract
    * - ``portia_blw.func.sdc``, ``portia_blw.shift.sdc``
-     - the macro's constraints of each mode, shared part written in
+     - the macro's constraints of each mode, with the shared part written in
+     - port delays counted from the mean clock arrival at the registers, through the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``), which a top that reads these files must provide or replace
+
+The models are written in the functional mode. ``scan_en`` is held low
+there, so it has no arc, and the late arcs of ``scan_out[0]`` to
+``scan_out[6]`` are cut because the compute chains shift only in the shift
+mode. The shift mode has no model and is timed flat from the netlist, the
+parasitics and the shift constraints.
+
+The kit's SRAM has a typical Liberty view only. Every slack on an SRAM path
+at SS and FF, the SRAM power and the IR drop that follows from it are
+therefore estimates. Sign-off adds 1.5 mW for each SRAM to the view's own
+clock energy.
 
 Stacking
 --------
 
 The macro is stepped vertically at its height, 97.2 um, which is 18 pitches
-of the M8 straps. Each north pin meets its south twin at the same x offset,
-layer and width, so the packet stream and the scan chains pass from one copy
-into the next by abutment, with no top-level wire. The 19 M9 straps and
-both sets of M8 straps run on across the seam at the same x. In run r13
-``make check-stack`` placed two copies this way from the abstract and
-timed the joined packet paths through the models: setup margin 3.31 ns of
-the 4 ns management period at SS, hold slack 180.9 ps at SS and 81.3 ps at
-FF.
+of the M8 straps, in the same orientation. Each north pin meets its south
+twin at the same x offset, layer and width (``pkt_in_*`` meets ``pkt_out_*``
+and ``scan_in[i]`` meets ``scan_out[i]``). The M9 supply straps meet end to
+end at the same x and width, and the M8 straps, which run east-west, keep
+their 5.4 um pitch across the seam. ``make check-stack`` places two copies
+this way from the abstract, checks the pins and straps, and times the joined
+packet paths through the models.
 
-The top must drive the north pins of the first copy and take the south
-pins of the last: ``pkt_in_*`` and ``scan_in`` in, ``pkt_out_ready`` in
-from the south, and the remaining ``pkt_out_*`` and ``scan_out`` out.
+The top drives the north pins of the northernmost copy and takes the south
+pins of the southernmost: ``pkt_in_*`` and ``scan_in`` in, ``pkt_out_ready``
+in, and the other ``pkt_out_*`` signals and ``scan_out`` out. Every west and
+east pin of every copy (clocks, resets, ``scan_en``, ``eq_*`` and ``dec_*``)
+is connected by the top, copy by copy.
 
 Clocks
 ------
 
 ``clk`` (1.125 GHz) and ``mgmt_clk`` (250 MHz) are asynchronous and enter on
-the west edge. The compute clock reaches the registers 202.7 ps after the
-pin on average at SS, and the SRAM clock pins 221.3 to 243.6 ps (run r13,
-bound 350 ps). The models carry these latencies in their setup and
-clock-to-output arcs, so the chip's tree balances the four ``clk`` pins
-against each other and against the equalizer and FEC registers. Port
+the west edge. The models carry the macro's clock insertion delay in their
+setup and clock-to-output arcs, so the chip's tree balances the four ``clk``
+pins against each other and against the equalizer and FEC registers. Port
 budgets inside the macro count from the mean clock arrival at its
-registers.
+registers. The insertion delay at SS is given in the table of layout
+figures.
 
 Resets
 ------
 
-``rst_n`` and ``mgmt_rst_n`` are asynchronous and each enters a two-flop
-synchronizer. The macro bounds each by ``set_max_delay -ignore_clock_latency``
+``rst_n`` and ``mgmt_rst_n`` are asynchronous, active low, and each enters a
+two-flop synchronizer in its own domain. The synchronized compute reset
+enters a second two-flop synchronizer on ``mgmt_clk``, through which the
+management side learns of it. Every register has a synchronous reset, so
+both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizers
+     - Minimum low time
+   * - ``rst_n``
+     - two flops on ``clk``, then two flops on ``mgmt_clk`` for the management side
+     - four ``mgmt_clk`` cycles (16 ns)
+   * - ``mgmt_rst_n``
+     - two flops on ``mgmt_clk``
+     - two ``mgmt_clk`` cycles (8 ns)
+
+The compute domain needs ``rst_n`` to be sampled low at one edge of ``clk``
+only. The management side, however, must see the synchronized compute reset
+at an edge of ``mgmt_clk`` to send the configuration again, and a pulse
+shorter than a management period can fall between its edges. Four cycles
+cover that with margin. The management synchronizer has no reset of its own
+and must sample ``mgmt_rst_n`` low at one edge with setup and hold met,
+which a low time longer than one period ensures at any phase. At power-up
+``mgmt_rst_n`` must be low before ``rst_n`` is released, and releasing both
+together is the normal case.
+
+The sequences below follow from the clock control and the domain bridge.
+The compute-side counts are also the expected outputs of the reset_core and
+saturation runs. Edge ``a`` is the first edge of the reset's own clock that
+samples it low and edge ``b`` the first that samples it high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the ports and in the macro
+   * - ``clk`` edge ``a + 2``
+     - ``dec_valid`` low, with the root gate open for the whole reset
+   * - ``clk`` edge ``b + 2``
+     - edge 0 of the datapath
+   * - ``clk`` edge ``b + 6``
+     - ``dec_valid`` high with group 0, if ``eq_idle_req`` is low
+   * - 33 to 38 ``clk`` edges after edge 0
+     - the configuration sent again by the management side is captured, and adaptation is allowed from the first frame boundary (edge 256)
+   * - ``mgmt_clk`` edge ``a + 2``
+     - ``pkt_in_ready`` and ``pkt_out_valid`` low, and a packet in progress is dropped
+   * - ``mgmt_clk`` edge ``b + 2``
+     - ``pkt_in_ready`` high
+   * - ``mgmt_clk`` edge ``b + 3``
+     - first word accepted
+   * - ``mgmt_clk`` edge ``b + 7``
+     - the default configuration is sent, is captured by the compute side at the third or fourth ``clk`` edge after, and takes effect at the next frame boundary
+
+The 33 to 38 cycles are those of the Portia-BLW verification document
+(section Reference model).
+
+The macro bounds each reset pin by ``set_max_delay -ignore_clock_latency``
 (one period of its clock) with no hold check. A Liberty arc cannot carry
 that exception, so the models' setup arcs for the two resets count no clock
-latency: at a top that bounds the reset the same way they give the macro's
-own figure, and at a top that times the reset as a synchronous input they are
-pessimistic by the latency. ``rst_n`` must stay low for at least four
-``mgmt_clk`` cycles (interface specification, timing at the ports).
+latency. At a top that bounds the reset the same way they give the macro's
+own figure, and at a top that times the reset as a synchronous input they
+are pessimistic by the latency.
+
+Sleep and wake
+--------------
+
+The equalizer stops the compute clock by holding ``eq_idle_req`` high. The
+idle controller and the root clock gate sit ahead of the clock tree, and the
+management path, including the compute half of the domain bridge, runs on
+while the port sleeps. Edge ``r`` of ``clk`` is the first that samples the
+request high and edge ``w`` the first that samples it low again. The table
+holds for a request that stays high for at least five edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - At the ports and in the macro
+   * - ``r``
+     - group ``r`` and every group sampled with the request high is invalid
+   * - ``r + 3``
+     - the last valid group (``r - 1``) is on the outputs, for one edge
+   * - ``r + 4``
+     - ``dec_valid`` low at the last edge through the root gate, which is closed after it (STATE bit 1 reads 1)
+   * - ``r + 5`` to ``w``
+     - no edge reaches the gated registers, and the outputs hold with ``dec_valid`` low
+   * - ``w + 1``
+     - first edge through the root gate, which captures a valid group if the request stays low
+   * - ``w + 5``
+     - ``dec_valid`` high
+
+The request must be sampled high at five consecutive edges to stop the
+clock, and a sleep of ``n`` such edges holds back ``n - 4`` edges. A shorter
+request stops no edge and makes as many groups invalid, which leave four
+edges later. A compute reset opens the gate while it lasts. These counts
+are the expected outputs of the sleep and workload runs.
 
 Test
 ----
 
-``scan_en`` is held low in the functional mode and high in the shift mode
-(100 MHz on both clocks). Eight chains run from ``scan_in`` on the north
-edge to ``scan_out`` on the south: chains 0 to 5 hold 1,046 flops, chain 6
-1,047, all on ``clk``, and chain 7 holds 270 on ``mgmt_clk`` (run r13). The
-ASAP7 scan flop has only an inverted output, so chain 6, of odd length,
-returns its input inverted. In a column the chains of the copies join into
-chains four times as long. Every clock gate has its test enable on
-``scan_en``.
+``scan_en`` is held low in the functional mode and high in the shift mode,
+in which both clocks run at 100 MHz and every clock gate is opened through
+its test enable. The scan ports have 1.8 ns of outside delay each way.
+Eight chains run from ``scan_in[i]`` on the north edge to ``scan_out[i]`` on
+the south edge, at the same x offset, and no chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shift clock
+     - Flops a copy (r13)
+     - Flops in a column of four
+     - ``scan_out`` of a copy
+     - ``scan_out`` of the column
+   * - 0 to 5
+     - ``clk``
+     - 1,046 each
+     - 4,184 each
+     - true
+     - true
+   * - 6
+     - ``clk``
+     - 1,047
+     - 4,188
+     - inverted
+     - true
+   * - 7
+     - ``mgmt_clk``
+     - 270
+     - 1,080
+     - true
+     - true
+
+The lengths are those of the scan stitch log of run r13 and of
+``make scan-shift``, which flushed each chain through the routed netlist,
+7,593 flops in all. In a column, ``scan_out[i]`` of each copy abuts
+``scan_in[i]`` of the copy below, so chain ``i`` of the column runs through
+the four copies from north to south. The ASAP7 scan flop has only an
+inverted output and every link takes it, so flop ``k`` of a column chain,
+counted from 1 at the top's ``scan_in``, holds the bit shifted in inverted
+when ``k`` is even. The abutted pins add no inversion. Loading the longest
+column chain takes 4,188 shift cycles, 41.9 us at 100 MHz.
+
+The stacked-pair check times the packet paths only. The scan paths between
+copies were not timed, and their hold in the shift mode depends on the skew
+that the chip's tree leaves between the copies.
 
 Power
 -----
 
-VDD and VSS are on the M9 straps, which the chip's grid joins from above.
-The macro's own static drop was 1.11% of the supply in run r13, with the
-supply taken at every M9 strap and 1.5 mW for each SRAM; the chip's grid
-drop adds to it within the specification's 2%. Sign-off gave 48.0 mW for
-the workload run at TT in run r13; the project's own power run over the
-workload's load window at SS gave 45.5 mW, 25.4 mW of it in the SRAMs.
+VDD and VSS are pins on M9 only: 9 VDD and 10 VSS straps, each 1.6 um wide
+over the full height, alternating every 10.8 um with the first VSS strap at
+x = 1.28 um and the first VDD strap at x = 12.08 um. Below them the grid has
+east-west M8 straps (0.4 um, 18 of each net, obstructions in the abstract),
+M7, M6 and M5 straps and the M1 and M2 rails, as the physical plan describes
+(section Power grid). The SRAMs take their supply on M4 from the M5 straps.
 
-Estimates
----------
+In a column the M9 straps of the copies meet end to end, so each strap runs
+through all four copies. The macro's own drop was analysed with the supply
+held ideal at every M9 pin shape, at the workload's power at TT, so the
+chip's grid should reach every strap of every copy. A column fed only at its
+ends adds the drop along 389 um of strap, which was not analysed.
 
-The kit's ``fakeram7_128x64`` has a typical view only. Its delays are
-derated by 10% each way at every corner in the constraints, so every slack
-on an SRAM path at SS and FF, and every SRAM power figure, rests on that
-view and is an estimate.
+The specification's limit is 2% of the supply on each rail. The macro's own
+static drop and the share of the 2% left to the chip's grid between its
+supply and the M9 straps are in the table of layout figures.
+
+Pin order file
+--------------
+
+``portia_blw.pins`` is written from the abstract. Its first line is a
+comment beginning with ``#`` that names the columns, and every other line
+holds one signal pin in six columns separated by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``pin``
+     - port name, with the bit in brackets for a bus (``pkt_in_data[15]``)
+   * - ``edge``
+     - north, east, south or west
+   * - ``order``
+     - position along the edge, from 0 at the west end of the north and south edges and at the south end of the west and east edges
+   * - ``layer``
+     - routing layer of the pin (M4 to M7)
+   * - ``offset_um``
+     - pin centre from that end, in um
+   * - ``width_um``
+     - extent of the pin along the edge, in um
+
+Lines are grouped by edge in the order north, east, south, west, and sorted
+by offset within an edge. Supply pins are left out. In run r13 the file held
+163 signal pins: 28 north, 51 east, 28 south and 56 west. Its first data
+line was::
+
+   pkt_in_data[15] north 0 M5 15.852 0.024
+
+Layout figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Source
+   * - Compute-clock insertion delay, SS
+     - 202.7 ps mean at the registers, 221.3 to 243.6 ps at the SRAM clock pins (bound 350 ps)
+     - r13
+     - ``make insertion-delay-routed``
+   * - Liberty models against the macro's own timing
+     - every port arc within 0.57 ps at SS, 0.35 ps at TT and 0.26 ps at FF (limit 5 ps)
+     - r13
+     - ``make check-liberty``
+   * - Stacked pair, pins and straps
+     - 28 of 28 north pins meet their twins, 19 of 19 M9 straps continue, and 36 M8 straps a copy keep the 5.4 um pitch
+     - r13
+     - ``make check-stack``
+   * - Stacked pair, joined packet paths
+     - setup margin 3.31 ns of the 4 ns period at SS, hold slack 180.9 ps at SS and 81.3 ps at FF
+     - r13
+     - ``make check-stack``
+   * - Static IR drop of the macro, workload
+     - VSS 1.11% (7.8 mV, at SRAM 3), VDD 0.88% (6.2 mV, at SRAM 4), of 0.7 V
+     - r13
+     - sign-off ``ir``
+   * - Share of the 2% left to the chip's grid
+     - VSS 0.89% (6.2 mV), VDD 1.12% (7.8 mV)
+     - r13
+     - 2% less the line above
+   * - Power, workload, TT
+     - 48.0 mW, 30.9 mW of it in the SRAMs (an estimate), about 69 mA a copy at 0.7 V
+     - r13
+     - sign-off ``power``
+   * - Power over the workload's load window, SS
+     - 45.5 mW, 25.4 mW of it in the SRAMs, and standard cells 20.04 mW under load and 1.22 mW idle
+     - r13
+     - ``make idle-ratio``

@@ -150,7 +150,7 @@ edges of ``clk``:
    * - ``eq_idle_req`` first sampled high at edge ``r``
      - edges ``r + 1`` to ``r + 4`` are clocked, ``dec_valid`` is low from edge ``r + 4``, no gated edge from ``r + 5``
    * - ``eq_idle_req`` first sampled low at edge ``w`` after a sleep
-     - every edge from ``w + 1`` is clocked
+     - every edge from ``w + 1`` is clocked, and ``dec_valid`` is high again from edge ``w + 5`` if the request stays low
    * - ``eq_idle_req`` low again before edge ``r + 5``
      - no sleep; groups sampled with the request high are invalid
    * - ``rst_n`` low
@@ -163,7 +163,9 @@ ends may be accepted and then lost.
 
 ``rst_n`` must stay low for at least four ``mgmt_clk`` cycles, so that the
 management side sees the compute reset and sends the configuration again
-after it. At power-up ``mgmt_rst_n`` must be low before ``rst_n`` is
+after it. ``mgmt_rst_n`` must stay low for at least two ``mgmt_clk``
+cycles, so that its synchronizer samples it low at one edge whatever the
+phase. At power-up ``mgmt_rst_n`` must be low before ``rst_n`` is
 released. Releasing both together is the normal case.
 
 Registers
@@ -260,3 +262,38 @@ Where requests meet
      - no effect and no response; the new packet is processed
    * - Words without start after a reset or outside a packet
      - accepted and dropped
+
+Conformance
+-----------
+
+The east outputs were compared in every cycle, result by result, with the
+bit-true model of commit eef5c8f through the vectors of commit a7333f3. The
+packet outputs were checked by the testbench's scoreboard, which is written
+from the specification and takes the status values from the model's
+snapshots. The specification (section Model and vectors) identifies the
+model and the vectors by their content and lists the vector files of each
+run. In run r13 the eight runs of the testbench passed on the RTL, on the
+synthesized netlist and on the routed netlist. The runs that exercise each
+part of this page are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Runs (``+test=``)
+   * - ``eq_sample`` to ``dec_symbol``, ``dec_error`` and ``dec_valid``
+     - every run
+   * - ``eq_idle_req`` and the root gate
+     - ``sleep``, ``workload``, ``reset_core`` (a compute reset while the port sleeps)
+   * - ``rst_n`` in mid-traffic
+     - ``reset_core``, ``saturation``
+   * - ``mgmt_rst_n`` in mid-transfer and mid-packet
+     - ``reset_mgmt``
+   * - Registers, clamping and ERROR answers
+     - ``packets``, ``random`` (every STEP bound and values above it)
+   * - Where requests meet
+     - ``packets``, ``reset_core``, ``reset_mgmt``, ``sleep``
+   * - Forwarding
+     - ``packets``, ``workload``, ``sleep``
+   * - Back-pressure on ``pkt_out_ready``
+     - ``packets``

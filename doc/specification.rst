@@ -151,7 +151,7 @@ therefore holds the updates of groups up to ``n - 5``. After reset
 Near tail
 ---------
 
-The near tail is an FIR with ``NEAR_TAPS`` taps (``K``, 32 in this design)
+The near tail is an FIR with ``NEAR_TAPS`` taps (``K``, 48 in this design)
 on the decision sums. It is built in transposed form. The decision sum
 register holds ``s(j)`` in cycle ``j + 3``. At edge ``j + 4`` each partial sum
 register is loaded:
@@ -525,3 +525,112 @@ of the datapath.
    * - ``access_*``
      - packet node, registers
      - a register access, held from ``access_valid`` until the one-cycle ``access_done``
+
+Model and vectors
+-----------------
+
+The bit-true model in ``model/`` (``blw_model.py``, the vector generator
+``gen_vectors.py`` and the model's own tests ``test_model.py``) carries no
+version number, and neither do the vector files, whose first line names
+only the generator and the scenario. The model and the vectors are
+therefore identified by the commit of their last change and by their
+content, as git records it. ``git rev-parse COMMIT:model`` (or
+``COMMIT:tests/cases``) prints the tree of any checkout for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Last changed in
+     - Git object
+   * - model, ``model/``
+     - eef5c8f
+     - tree ``4a5abd8d5d4c5114929de0c3af572bca5e1f71b6``
+   * - ``NEAR_TAPS`` (48), read by the model from ``rtl/blw_pkg.sv``
+     - eef5c8f
+     - blob ``a24b7057be4256dd68f85a52c659aa83445b5dc4``
+   * - scenarios and vectors, ``tests/cases/``
+     - a7333f3
+     - tree ``5ed42fd9969384f444123cd7d4340a6b4088a9c9``
+
+Commit eef5c8f is the RTL freeze. The vectors were regenerated there with
+this model, and again in a7333f3, where only the random run was lengthened.
+Up to commit e8d4915 neither the model nor the RTL has changed since
+eef5c8f.
+
+The frozen RTL was compared with these vectors in run r13 (commit 81a5134,
+which holds the trees above). The east outputs are compared with the model
+result by result in every cycle, and the packet outputs are checked by the
+testbench's scoreboard against the status values of the model's snapshots. Sign-off's bench ran the eight
+runs below on the RTL, and its gate-level simulation ran them on the
+synthesized and on the routed netlist, each from four start states. Every
+run passed. The testbench takes the folder ``tests/cases/NAME/`` for the
+plusarg ``+test=NAME``, and each folder holds ``meta.hex``, ``compute.hex``,
+``packets.hex``, ``control.hex`` and ``snapshots.hex``, written by the model
+from the scenario ``tests/cases/NAME.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Scenario
+     - Vector files
+     - ``clk`` edges
+     - Packet words
+   * - ``+test=workload``
+     - ``tests/cases/workload.json``
+     - ``tests/cases/workload/``
+     - 7,400
+     - 657
+   * - ``+test=random``
+     - ``tests/cases/random.json``
+     - ``tests/cases/random/``
+     - 10,200
+     - 144
+   * - ``+test=saturation``
+     - ``tests/cases/saturation.json``
+     - ``tests/cases/saturation/``
+     - 9,300
+     - 52
+   * - ``+test=drift``
+     - ``tests/cases/drift.json``
+     - ``tests/cases/drift/``
+     - 7,000
+     - 12
+   * - ``+test=reset_core``
+     - ``tests/cases/reset_core.json``
+     - ``tests/cases/reset_core/``
+     - 6,100
+     - 151
+   * - ``+test=reset_mgmt``
+     - ``tests/cases/reset_mgmt.json``
+     - ``tests/cases/reset_mgmt/``
+     - 4,700
+     - 118
+   * - ``+test=sleep``
+     - ``tests/cases/sleep.json``
+     - ``tests/cases/sleep/``
+     - 5,400
+     - 353
+   * - ``+test=packets``
+     - ``tests/cases/packets.json``
+     - ``tests/cases/packets/``
+     - 4,400
+     - 281
+
+What each run exercises and the format of the files are given in the
+Portia-BLW verification document (sections Runs and Files of a run).
+
+Rebuilding and checking the vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make vectors`` regenerates every folder in ``tests/cases/`` from its
+scenario and the model. ``make check-vectors`` regenerates them into a
+temporary folder and fails when a committed file differs, is missing, or is
+not one that the model writes. ``make model-test`` runs the model's own
+tests. A change to the model, to a scenario or to ``NEAR_TAPS`` is committed
+together with the regenerated vectors, and CI runs both checks. At commit
+e8d4915 ``make check-vectors`` found the vectors of all eight runs equal to
+the model's, ``make model-test`` passed its 25 tests, and ``make vectors`` in
+a fresh clone left the working tree unchanged. Each command takes a few
+seconds.
