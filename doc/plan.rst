@@ -174,6 +174,102 @@ and south pins. The root clock gate and idle controller sit beside the
      - ``pkt_out_*``, ``scan_out``, each at its north twin's x offset
      - M5, M7
 
+Placement density
+-----------------
+
+Global placement spreads the standard cells to a target density of 0.62
+(``PLACE_DENSITY``). The movable cells take 45.8% of the core area that the
+SRAMs leave free, so packing them at the target leaves about 3,800 um2 of
+that area empty in run r13. The netlist decides where the empty area falls.
+The near tail is a transposed FIR of 48 taps. Each tap is tied to its
+neighbours by its partial sum and by the decision history, a shift register
+that feeds the coefficient updates, and tap 0 delivers the sum to the
+estimate. In run r13 the chain runs south from tap 0 at x = 90 um, west
+along the south edge, north along the west edge and back east along the north
+edge, and taps 39 to 47 curl into an island in the middle of the ring. The
+history register lines the inner side of the ring. No net pulls cells into
+the space between the ring and the island, so it stays empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap (run r13)
+     - Empty area
+     - Extent
+   * - U-shaped, west, south and east of the island
+     - 620 um2
+     - x = 23 to 75 um, y = 29 to 68 um
+   * - notch north of the island
+     - 120 um2
+     - x = 43 to 64 um, y = 63 to 77 um
+
+The database holds no placement blockage, halo or region, and after routing
+the gaps contain only decap and filler cells and a few hold buffers. West of
+the SRAM rows (x < 101 um) the cells of run r13 cover 4,385 um2 of 9,504 um2,
+an average density of 0.46. The occupied 5 um bins sit at the target (median
+0.60), and 2,300 um2 of bins are empty, close to the 2,430 um2 that packing at
+0.62 leaves.
+
+Neither sign-off figure depends on the gaps. Of the 200 worst hold endpoints
+at FF in run r13, 197 are scan inputs fed straight from the previous flop of
+their chain, 1.5 um away at the median and 8.6 um at most. On the worst path
+(``u_near_tail.tap[2].partial[8]`` to ``u_near_tail.tap[3].state[14]``, +8.4
+ps) the wire adds 0.3 ps, and the capture clock, which passes a clock gate,
+arrives 10.5 ps after the launch clock once common-path pessimism is removed.
+The hold repair after the tree stops at its 10 ps margin in the router's
+timer, which sign-off reads as 8.4 ps. Spreading lengthens these links by a
+few percent of a wire that costs under a picosecond. The static drop of 1.11%
+is at the VSS pin of SRAM 3. The eight SRAMs have the largest drops (0.72 to
+1.12%), while the standard cells reach 0.76% at the root clock buffer beside
+the ``clk`` pin, where the tree hook fixes it, and at most 0.35% around the
+gaps.
+
+Placement run p1 took the netlist and outline of run r13 to the clock tree at
+density 0.50, just above the 0.47 that the cells need. The gaps close, but the
+hold repair has more to do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13, density 0.62
+     - p1, density 0.50
+   * - empty 5 um bins west of the SRAM rows
+     - 2,300 um2
+     - 575 um2
+   * - median density of occupied bins there
+     - 0.60
+     - 0.49
+   * - wire length after global placement
+     - 197,418 um
+     - 213,821 um
+   * - placed setup WNS at SS, functional mode
+     - 37.3 ps
+     - 45.6 ps
+   * - clock buffers and wire of ``clk``
+     - 500, 13,894 um
+     - 552, 15,888 um
+   * - hold endpoints below the 10 ps margin after the tree
+     - 1,346
+     - 1,499
+   * - worst hold slack after the tree, before repair
+     - -47.3 ps
+     - -47.7 ps
+   * - hold buffers inserted after the tree
+     - 2,113
+     - 2,269
+   * - utilization after the tree (with taps)
+     - 56.9%
+     - 57.3%
+
+The density stays at 0.62. The gaps are spare area of the west cluster, the
+hold margin is set by clock arrival on direct scan links and by the repair
+margin, and the drop is set at the SRAM pins, which spreading does not move.
+Run p1 was not routed or signed off, so its 8 ps of placed setup slack and its
+effect on the drop at the SRAMs are unchecked. An estimate of the drop in the
+router with default switching activity put the largest standard-cell drop of
+both runs in the far tail's band near x = 138 um, not in the west cluster.
+
 Power grid
 ----------
 
