@@ -68,7 +68,8 @@ $(EQCHECK_DIR)/synth/pass: $(SYNTH_DIR)/$(SYNTH_TOP).v $(call content,tools/eqch
 	$(call eqcheck_job,$(EQCHECK_DIR)/synth,$<,tools/eqcheck/synth.yaml,)
 
 # the placed netlist carries scan: scan_en is held low, and scan_out is compared nowhere
-PLACED_NETLIST ?= build/flow/$(SYNTH_TOP).placed.v
+FLOW_WORK ?= build/flow
+PLACED_NETLIST ?= $(FLOW_WORK)/$(SYNTH_TOP).placed.v
 
 eqcheck-placed: $(EQCHECK_DIR)/placed/pass
 
