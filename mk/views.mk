@@ -40,6 +40,7 @@ VIEWS_RC = $(ASAP7_DIR)/setRC.tcl
 VIEWS_RCX_RULES = $(ASAP7_DIR)/rcx_patterns.rules
 
 VIEWS_SDC = $(VIEWS_DIR)/$(VIEWS_TOP).views.sdc
+VIEWS_SHIFT_SDC = $(VIEWS_DIR)/$(VIEWS_TOP).shift.views.sdc
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).spef)
 VIEWS_NETLIST = $(VIEWS_DIR)/$(VIEWS_TOP).v
@@ -54,37 +55,49 @@ views: $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_LEF) $(VIEWS_PINS)
 $(VIEWS_SDC): constraints/func.sdc constraints/common.sdc scripts/views_sdc.py
 	$(PYTHON) scripts/views_sdc.py --no-drivers constraints/func.sdc $@
 
+$(VIEWS_SHIFT_SDC): constraints/shift.sdc constraints/common.sdc scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py --no-drivers constraints/shift.sdc $@
+
 $(VIEWS_PINS): $(VIEWS_LEF) scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
 
-# each port arc through the model against the same arc through the netlist and parasitics
+# each port arc through the model against the same arc through the netlist and
+# parasitics, in each mode; the functional constraints cut the late arcs of
+# the compute scan outputs, which the shift mode times
 VIEWS_ARCS = $(VIEWS_DIR)/arcs
+VIEWS_ARCS_MODES = func shift
+VIEWS_ARCS_SCRIPTS = scripts/liberty_arcs.tcl scripts/macro_ports.tcl
 
-$(VIEWS_ARCS)/netlist_%.tsv: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef $(VIEWS_SDC) \
-		scripts/liberty_arcs.tcl scripts/macro_ports.tcl
-	@mkdir -p $(VIEWS_ARCS)
-	ARCS_SOURCE=netlist ARCS_NETLIST=$(VIEWS_NETLIST) ARCS_SDC=$(VIEWS_SDC) ARCS_OUTPUT=$@.new \
-	ARCS_LIBS="$(strip $(VIEWS_LIBERTY_$*))" ARCS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$*.spef \
-	ARCS_PROPAGATED=$(VIEWS_PROPAGATED) \
-	  sta -no_splash -exit scripts/liberty_arcs.tcl > $(VIEWS_ARCS)/netlist_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_ARCS)/netlist_$*.log; exit 1; }
-	@grep -h "^arcs:" $(VIEWS_ARCS)/netlist_$*.log
-	@mv $@.new $@
+# $(1) netlist or model, $(2) constraints; the stem is the corner
+define views_arcs
+@mkdir -p $(VIEWS_ARCS)
+ARCS_SOURCE=$(1) ARCS_NETLIST=$(VIEWS_NETLIST) ARCS_SDC=$(2) ARCS_OUTPUT=$@.new \
+ARCS_LIBS="$(strip $(VIEWS_LIBERTY_$*))" ARCS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$*.spef \
+ARCS_MODEL=$(VIEWS_DIR)/$(VIEWS_TOP)_$*.lib ARCS_PROPAGATED=$(VIEWS_PROPAGATED) \
+  sta -no_splash -exit scripts/liberty_arcs.tcl > $(basename $@).log 2>&1 \
+  || { tail -20 $(basename $@).log; exit 1; }
+@grep -h "^arcs:" $(basename $@).log
+@mv $@.new $@
+endef
 
-$(VIEWS_ARCS)/model_%.tsv: $(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_NETLIST) $(VIEWS_SDC) \
-		scripts/liberty_arcs.tcl scripts/macro_ports.tcl
-	@mkdir -p $(VIEWS_ARCS)
-	ARCS_SOURCE=model ARCS_NETLIST=$(VIEWS_NETLIST) ARCS_SDC=$(VIEWS_SDC) ARCS_OUTPUT=$@.new \
-	ARCS_MODEL=$(VIEWS_DIR)/$(VIEWS_TOP)_$*.lib ARCS_PROPAGATED=$(VIEWS_PROPAGATED) \
-	  sta -no_splash -exit scripts/liberty_arcs.tcl > $(VIEWS_ARCS)/model_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_ARCS)/model_$*.log; exit 1; }
-	@grep -h "^arcs:" $(VIEWS_ARCS)/model_$*.log
-	@mv $@.new $@
+$(VIEWS_ARCS)/netlist_func_%.tsv: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef $(VIEWS_SDC) $(VIEWS_ARCS_SCRIPTS)
+	$(call views_arcs,netlist,$(VIEWS_SDC))
 
-check-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ARCS)/netlist_$(corner).tsv $(VIEWS_ARCS)/model_$(corner).tsv)
+$(VIEWS_ARCS)/netlist_shift_%.tsv: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(VIEWS_TOP)_%.spef $(VIEWS_SHIFT_SDC) $(VIEWS_ARCS_SCRIPTS)
+	$(call views_arcs,netlist,$(VIEWS_SHIFT_SDC))
+
+$(VIEWS_ARCS)/model_func_%.tsv: $(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_NETLIST) $(VIEWS_SDC) $(VIEWS_ARCS_SCRIPTS)
+	$(call views_arcs,model,$(VIEWS_SDC))
+
+$(VIEWS_ARCS)/model_shift_%.tsv: $(VIEWS_DIR)/$(VIEWS_TOP)_%.lib $(VIEWS_NETLIST) $(VIEWS_SHIFT_SDC) $(VIEWS_ARCS_SCRIPTS)
+	$(call views_arcs,model,$(VIEWS_SHIFT_SDC))
+
+check-liberty: $(foreach mode,$(VIEWS_ARCS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+		$(VIEWS_ARCS)/netlist_$(mode)_$(corner).tsv $(VIEWS_ARCS)/model_$(mode)_$(corner).tsv))
 	@echo "check-liberty: views from $(VIEWS_ODB)"
 	$(PYTHON) scripts/check_liberty.py --limit $(VIEWS_LIMIT_PS) --report $(VIEWS_DIR)/check_liberty.txt \
-	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_ARCS)/netlist_$(corner).tsv,$(VIEWS_ARCS)/model_$(corner).tsv,$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
+	  --arcs $(VIEWS_ARCS) $(foreach mode,$(VIEWS_ARCS_MODES),--mode $(mode)) \
+	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
 
 # two copies stepped vertically, from the abstract and the models
 STACK_LEF ?= $(VIEWS_LEF)

@@ -13,9 +13,33 @@ set top portia_blw
 set ports [macro_ports $::env(ARCS_NETLIST) $top]
 
 if { $source eq "netlist" } {
+  # With scan_en held high by case analysis, OpenSTA disables the clock arcs
+  # of the kit's clock gates whose falling arc carries the condition
+  # (ENA)+(!ENA*SE), and no gated register is clocked in the shift mode. The
+  # libraries are read from copies without that condition, which changes
+  # nothing where the gate's enable is unknown.
+  set copies [file rootname $::env(ARCS_OUTPUT)].libs
+  file mkdir $copies
+  set conditions 0
   foreach lib $::env(ARCS_LIBS) {
+    if { [file extension $lib] eq ".lib" } {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*} \
+        $text {\1} text]
+      if { $count > 0 } {
+        set lib [file join $copies [file tail $lib]]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+        incr conditions $count
+      }
+    }
     read_liberty $lib
   }
+  file delete -force $copies
+  puts "arcs: clock gate condition left out of $conditions arcs"
   read_verilog $::env(ARCS_NETLIST)
   link_design $top
   # port delays count from the ideal clock edge at the pin, as they do against
@@ -51,12 +75,14 @@ if { $source eq "netlist" } {
   exit 1
 }
 
-# one row an arc: port, check, data edge, clock, worst slack in ps
-proc clock_name { clock } {
+# one row an arc: port, check, data edge, clock, the clock's port, worst slack in ps
+proc clock_names { clock } {
   if { $clock eq "" || $clock eq "NULL" } {
-    return "-"
+    return {- -}
   }
-  return [get_name $clock]
+  set sources [get_property $clock sources]
+  set port [expr { [llength $sources] == 1 ? [get_full_name [lindex $sources 0]] : "-" }]
+  return [list [get_name $clock] $port]
 }
 
 set clock_ports {}
@@ -86,9 +112,9 @@ foreach port $ports {
         set worst {}
         foreach end $ends {
           if { $direction eq "input" } {
-            set clock [clock_name [get_property $end endpoint_clock]]
+            set clock [clock_names [get_property $end endpoint_clock]]
           } else {
-            set clock [clock_name [get_property $end startpoint_clock]]
+            set clock [clock_names [get_property $end startpoint_clock]]
           }
           set slack [get_property $end slack]
           if { ![dict exists $worst $clock] || $slack < [dict get $worst $clock] } {
@@ -96,7 +122,7 @@ foreach port $ports {
           }
         }
         dict for {clock slack} $worst {
-          lappend rows [format "%s\t%s\t%s\t%s\t%.3f" $bit $check $edge $clock $slack]
+          lappend rows [format "%s\t%s\t%s\t%s\t%s\t%.3f" $bit $check $edge {*}$clock $slack]
         }
       }
     }
