@@ -25,6 +25,7 @@ help:
 	@echo "check-liberty    every port arc of the models against the routed macro, within 5 ps"
 	@echo "check-stack      two copies stepped vertically: twin pins, straps and packet timing"
 	@echo "handoff          GDS, LEF, Liberty, pin order, netlist, SPEF and SDC into build/handoff"
+	@echo "handoff-trial    the hand-off as a user takes it: a column of four, pins, and each mode's SDC"
 	@echo "checks           scan shift, four-state run, SLVT share, utilization and idle power"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
@@ -50,7 +51,7 @@ ci:
 # from the RTL to GDS, then the whole sign-off and the project's own checks;
 # every step runs, and the failures are listed at the end
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
-SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff
+SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
 SIGNOFF_FINAL := NETLIST=$(FINAL_DIR)/6_final.v DEF=$(FINAL_DIR)/6_final.def \
 	XCHECK_NETLISTS="synth=build/synth/portia_blw.v routed=$(FINAL_DIR)/6_final.v"
@@ -72,3 +73,4 @@ include tools/synth.mk
 include tools/flow.mk
 include mk/views.mk
 include mk/checks.mk
+include mk/handoff_trial.mk
