@@ -124,6 +124,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,175
      - 9,354
 
+   * - r11
+     - eef5c8f, r09's final database, three ways of writing the Liberty models
+     - timing models only, no new layout
+     - as r09
+     - 0
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+
    * - r12
      - e500660, setup repair at placement; clean clone through CI, then make signoff
      - routed, whole sign-off PASS
@@ -145,6 +156,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 0
      - 46,167 synthesized
      - 7,639.5
+
+   * - r14
+     - 6684968, ECO stage on the routed database; make signoff in a clean clone from an empty build folder
+     - routed, whole sign-off PASS, every own check passes
+     - +27.4 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 46,167 synthesized, 52,446 routed
+     - 7,705.2 routed
 
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
@@ -181,4 +203,7 @@ placed the same netlist at +37.3 ps, and a second clean clone repeated it
 exactly. The routed layout signs off as r09 did. r13 rebuilt everything from
 an empty build folder with the new Liberty model scripts and repeated r12's
 layout and sign-off figures exactly; its records are in
-``r12_placement_repair.rst`` and ``r13_liberty_models.rst``.
+``r12_placement_repair.rst`` and ``r13_liberty_models.rst``. r11 wrote the
+timing models of r09's final database in three ways and kept the router's
+(``r11_liberty_models.rst``). r14 added the ECO stage on the routed database,
+which raised hold at FF from +8.4 to +10.3 ps (``r14_routed_eco.rst``).
