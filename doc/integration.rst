@@ -44,13 +44,26 @@ routed database, with a ``SHA256SUMS`` file.
      - the abstract
    * - ``portia_blw.func.sdc``, ``portia_blw.shift.sdc``
      - the macro's constraints of each mode, with the shared part written in
-     - port delays counted from the mean clock arrival at the registers, through the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``), which a top that reads these files must provide or replace
+     - port delays counted from the clock arrival at one register whose arrival at SS lies at the mean of its clock's registers, the register named in each file
 
-The models are written in the functional mode. ``scan_en`` is held low
-there, so it has no arc, and the late arcs of ``scan_out[0]`` to
-``scan_out[6]`` are cut because the compute chains shift only in the shift
-mode. The shift mode has no model and is timed flat from the netlist, the
-parasitics and the shift constraints.
+The models are written in the functional mode at each corner, and each also
+carries the setup arcs of ``scan_in[0]`` to ``scan_in[6]`` from a second
+model written in the shift mode at the same corner, because the functional
+constraints cut that setup. The late arcs of ``scan_out[0]`` to
+``scan_out[6]`` are in the models, cut in the functional mode and timed in
+the shift mode. ``scan_en`` is a constant in both modes and has no arc.
+
+The clock-to-output tables of the models hold the arrival without the 5%
+on-chip-variation derate, while the setup and hold tables include it. A top
+must therefore apply its cell derate to the macro instances as to its own
+cells. A top that set their derate to 1.0 would read the joined hold paths
+of a column up to 12 ps optimistic, the most on the compute scan chains (FF,
+models of run r14 against a flat column of four routed netlists). With the
+derate applied, the models and the flat column agreed within 1.1 ps on all
+84 joins of that comparison. A flat run of a column must join the two
+copies' port wires at each seam: read one copy's SPEF at a time, a seam net
+keeps only its driving half, and hold at the seam then reads up to 53 ps
+pessimistic.
 
 The kit's SRAM has a typical Liberty view only. Every slack on an SRAM path
 at SS and FF, the SRAM power and the IR drop that follows from it are

@@ -146,8 +146,20 @@ $(HANDOFF_DIR)/$(VIEWS_TOP)%: $(VIEWS_DIR)/$(VIEWS_TOP)%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(VIEWS_TOP).%.sdc: constraints/%.sdc constraints/common.sdc scripts/views_sdc.py
-	$(PYTHON) scripts/views_sdc.py $< $@
+# The hand-off holds no sign-off helper, so the register pins that it picks
+# at SS are written into the copy. The sign-off's own sessions pick theirs at
+# each corner.
+$(HANDOFF_DIR)/$(VIEWS_TOP).%.sdc: constraints/%.sdc constraints/common.sdc scripts/views_sdc.py scripts/resolve_arrival.tcl \
+		/opt/signoff/sdc.tcl $(VIEWS_NETLIST) $(VIEWS_DIR)/$(VIEWS_TOP)_ss.spef
+	@mkdir -p $(HANDOFF_DIR)
+	ARRIVAL_LEFS="$(VIEWS_TECH_LEF) $(CHECK_LEFS)" ARRIVAL_NETLIST=$(VIEWS_NETLIST) \
+	ARRIVAL_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_ss.spef ARRIVAL_LIBS="$(strip $(VIEWS_LIBERTY_ss))" ARRIVAL_CORNER=ss \
+	ARRIVAL_SDC=$< ARRIVAL_OUTPUT=$(VIEWS_DIR)/$(VIEWS_TOP).$*.arrival \
+	  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/resolve_arrival.tcl \
+	  > $(VIEWS_DIR)/arrival_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/arrival_$*.log; exit 1; }
+	@grep -h "^arrival:" $(VIEWS_DIR)/arrival_$*.log
+	$(PYTHON) scripts/views_sdc.py --resolve $(VIEWS_DIR)/$(VIEWS_TOP).$*.arrival $< $@
 
 views-missing/%:
 	@echo "views: $* is missing; the views read the flow's results and never run its stages"

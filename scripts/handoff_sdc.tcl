@@ -36,13 +36,14 @@ foreach message [split [string trim $messages] "\n"] {
   }
 }
 
-# a file that the constraints source from outside the hand-off must be
-# present at the chip's site too
+# the load above passes here even when the constraints source a file from
+# outside the hand-off, such as the sign-off helper, which the chip's site
+# does not have
 set stream [open $sdc]
 foreach line [split [read $stream] "\n"] {
   if { [regexp {^\s*source\s+(\S+)} $line -> sourced]
        && [file dirname [file normalize $sourced]] ne [file dirname [file normalize $sdc]] } {
-    puts "handoff-trial: $label: note: [file tail $sdc] sources $sourced, which the hand-off does not hold"
+    fault "[file tail $sdc] sources $sourced, which the hand-off does not hold"
   }
 }
 close $stream
