@@ -249,9 +249,11 @@ counted from 1 at the top's ``scan_in``, holds the bit shifted in inverted
 when ``k`` is even. The abutted pins add no inversion. Loading the longest
 column chain takes 4,188 shift cycles, 41.9 us at 100 MHz.
 
-The stacked-pair check times the packet paths only. The scan paths between
-copies were not timed, and their hold in the shift mode depends on the skew
-that the chip's tree leaves between the copies.
+The hand-off trial times every join of a column of four copies from the
+abstract and the models, in both modes at each corner, the 24 scan joins
+included. It takes the copies' clock ports as one ideal point, so the hold
+of a scan join at the top also depends on the skew that the chip's tree
+leaves between the copies.
 
 Power
 -----
