@@ -9,7 +9,7 @@ packet stream and the scan chains pass from the south pins of one copy into
 the north pins of the next with no wire of the top. Behaviour is given in the
 Portia-BLW specification, ports and registers in the Portia-BLW interface,
 and the floorplan, power grid and clock tree in the Portia-BLW physical plan.
-Figures of the layout come from run r13 and are collected in the last
+Figures of the layout come from run r15 and are collected in the last
 section.
 
 Hand-off views
@@ -216,7 +216,7 @@ the south edge, at the same x offset, and no chain crosses a clock domain.
 
    * - Chain
      - Shift clock
-     - Flops a copy (r13)
+     - Flops a copy (r15)
      - Flops in a column of four
      - ``scan_out`` of a copy
      - ``scan_out`` of the column
@@ -239,7 +239,7 @@ the south edge, at the same x offset, and no chain crosses a clock domain.
      - true
      - true
 
-The lengths are those of the scan stitch log of run r13 and of
+The lengths are those of the scan stitch log of run r15 and of
 ``make scan-shift``, which flushed each chain through the routed netlist,
 7,593 flops in all. In a column, ``scan_out[i]`` of each copy abuts
 ``scan_in[i]`` of the copy below, so chain ``i`` of the column runs through
@@ -301,7 +301,7 @@ holds one signal pin in six columns separated by spaces:
      - extent of the pin along the edge, in um
 
 Lines are grouped by edge in the order north, east, south, west, and sorted
-by offset within an edge. Supply pins are left out. In run r13 the file held
+by offset within an edge. Supply pins are left out. In run r15 the file held
 163 signal pins: 28 north, 51 east, 28 south and 56 west. Its first data
 line was::
 
@@ -319,33 +319,33 @@ Layout figures
      - Source
    * - Compute-clock insertion delay, SS
      - 202.7 ps mean at the registers, 221.3 to 243.6 ps at the SRAM clock pins (bound 350 ps)
-     - r13
+     - r15
      - ``make insertion-delay-routed``
    * - Liberty models against the macro's own timing
-     - every port arc within 0.57 ps at SS, 0.35 ps at TT and 0.26 ps at FF (limit 5 ps)
-     - r13
+     - 636 of 636 port arcs compared at each corner, within 0.70 ps at SS, 0.35 ps at TT and 0.25 ps at FF (limit 5 ps)
+     - r15
      - ``make check-liberty``
    * - Stacked pair, pins and straps
      - 28 of 28 north pins meet their twins, 19 of 19 M9 straps continue, and 36 M8 straps a copy keep the 5.4 um pitch
-     - r13
+     - r15
      - ``make check-stack``
    * - Stacked pair, joined packet paths
      - setup margin 3.31 ns of the 4 ns period at SS, hold slack 180.9 ps at SS and 81.3 ps at FF
-     - r13
+     - r15
      - ``make check-stack``
    * - Static IR drop of the macro, workload
-     - VSS 1.11% (7.8 mV, at SRAM 3), VDD 0.88% (6.2 mV, at SRAM 4), of 0.7 V
-     - r13
+     - VSS 1.12% (7.8 mV, at SRAM 3), VDD 0.88% (6.2 mV, at SRAM 4), of 0.7 V
+     - r15
      - sign-off ``ir``
    * - Share of the 2% left to the chip's grid
-     - VSS 0.89% (6.2 mV), VDD 1.12% (7.8 mV)
-     - r13
+     - VSS 0.88% (6.2 mV), VDD 1.12% (7.8 mV)
+     - r15
      - 2% less the line above
    * - Power, workload, TT
      - 48.0 mW, 30.9 mW of it in the SRAMs (an estimate), about 69 mA a copy at 0.7 V
-     - r13
+     - r15
      - sign-off ``power``
    * - Power over the workload's load window, SS
      - 45.5 mW, 25.4 mW of it in the SRAMs, and standard cells 20.04 mW under load and 1.22 mW idle
-     - r13
+     - r15
      - ``make idle-ratio``

@@ -272,7 +272,7 @@ packet outputs were checked by the testbench's scoreboard, which is written
 from the specification and takes the status values from the model's
 snapshots. The specification (section Model and vectors) identifies the
 model and the vectors by their content and lists the vector files of each
-run. In run r13 the eight runs of the testbench passed on the RTL, on the
+run. In runs r13 and r15 the eight runs of the testbench passed on the RTL, on the
 synthesized netlist and on the routed netlist. The runs that exercise each
 part of this page are:
 

@@ -555,11 +555,12 @@ content, as git records it. ``git rev-parse COMMIT:model`` (or
 
 Commit eef5c8f is the RTL freeze. The vectors were regenerated there with
 this model, and again in a7333f3, where only the random run was lengthened.
-Up to commit e8d4915 neither the model nor the RTL has changed since
-eef5c8f.
+Up to the release commit f250569 neither the model nor the RTL has changed
+since eef5c8f.
 
-The frozen RTL was compared with these vectors in run r13 (commit 81a5134,
-which holds the trees above). The east outputs are compared with the model
+The frozen RTL was compared with these vectors in run r13 (commit 81a5134)
+and again in the release run r15 (commit f250569), both of which hold the
+trees above. The east outputs are compared with the model
 result by result in every cycle, and the packet outputs are checked by the
 testbench's scoreboard against the status values of the model's snapshots. Sign-off's bench ran the eight
 runs below on the RTL, and its gate-level simulation ran them on the

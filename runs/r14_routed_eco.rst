@@ -32,8 +32,8 @@ itself took 15 seconds.
 
 The repair started from 29 endpoints under the margin, the worst of them
 scan inputs fed straight from the previous flop and packet input registers,
-and inserted 886 BUFx2 and BUFx4 hold buffers (0.6% of the cell area) before
-the worst endpoint reached the margin. Which endpoints the 886 buffers serve
+and inserted 886 BUFx2 hold buffers (0.6% of the cell area) and made 39
+BUFx2 into BUFx4 before the worst endpoint reached the margin. Which endpoints the 886 buffers serve
 was not broken down. None of the resized cells had to move, and the router
 closed its last violation in its fifth pass.
 

@@ -168,6 +168,17 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,167 synthesized, 52,446 routed
      - 7,705.2 routed
 
+   * - r15
+     - f250569, release 1.0; make signoff in a clean clone from an empty build folder, then sign-off with --release
+     - routed, whole sign-off PASS with and without --release, every own check and the hand-off trial pass
+     - +27.4 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 46,167 synthesized, 52,446 routed
+     - 7,705.2 routed
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -207,3 +218,6 @@ layout and sign-off figures exactly; its records are in
 timing models of r09's final database in three ways and kept the router's
 (``r11_liberty_models.rst``). r14 added the ECO stage on the routed database,
 which raised hold at FF from +8.4 to +10.3 ps (``r14_routed_eco.rst``).
+r15 is release 1.0: the same layout with the complete models, the hand-off
+trial and the faults of the project's own checks, signed off with and
+without ``--release`` (``r15_release.rst``).

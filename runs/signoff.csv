@@ -5,16 +5,16 @@ portia_blw,bench_idle_end_ns,5754
 portia_blw,bench_idle_start_ns,3984
 portia_blw,bench_load_end_ns,3981
 portia_blw,bench_load_start_ns,240
-portia_blw,cell_area_um2,7639.47
+portia_blw,cell_area_um2,7705.19
 portia_blw,core_area_um2,18604.1
 portia_blw,die_area_um2,19236.9
 portia_blw,excepted_endpoints,262
 portia_blw,exceptions,18
-portia_blw,hold_slack_ns,0.008405
+portia_blw,hold_slack_ns,0.010342
 portia_blw,max_delays_ns,4.888
 portia_blw,period_ns,0.888
-portia_blw,power_mw,48.003
-portia_blw,setup_slack_ns,0.027513
+portia_blw,power_mw,48.0488
+portia_blw,setup_slack_ns,0.027362
 portia_blw,synth_cells,46167
 portia_blw,timed_endpoints,32346
-portia_blw,wire_length_um,236904
+portia_blw,wire_length_um,237484
