@@ -79,6 +79,15 @@ mode the 21 joins of chains 0 to 6 keep only their hold, as in the macro's
 own constraints). The worst setup margin is 3.31 ns on the packet path at
 SS, and the worst hold 79.2 ps on a scan join at FF.
 
+The trial failed twice before r15, on r13's views. In the shift mode it
+found the 21 scan joins of chains 0 to 6 untimed for setup, because the
+models were written in the functional mode, whose constraints cut the scan
+inputs' setup; the models now take those arcs from a shift-mode model. It
+also found that both hand-off SDC files sourced the sign-off tool's helper
+for the mean clock arrival, which the hand-off does not hold; the files now
+name the register that the helper chooses at SS, and give the same port
+slacks at SS in both modes.
+
 What r15 did not run: a flat timing run of a column in the sign-off timer
 (a one-off comparison on r14's views agreed with the models within 1.1 ps
 on every join at FF once the seam wires were joined, and is described in
