@@ -74,3 +74,5 @@ include tools/flow.mk
 include mk/views.mk
 include mk/checks.mk
 include mk/handoff_trial.mk
+include mk/eco1.mk
+include tools/eco1.mk

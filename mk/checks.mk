@@ -61,11 +61,13 @@ SPEF ?= $(wildcard $(basename $(DEF)).spef)
 POWER_LIBERTY := $(CHECK_LIBERTY) $(ASAP7_NLDM)/fakeram7_128x64.lib
 POWER_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
+IDLE_BENCH ?= tb/portia_blw_tb.sv
+
 .PHONY: idle-ratio
 
 idle-ratio:
 	@$(PYTHON) scripts/idle_ratio.py --work $(CHECKS_DIR)/idle_ratio --netlist $(NETLIST) --def $(DEF) \
 		$(if $(SPEF),--spef $(SPEF)) --sdc constraints/func.sdc --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		--lef $(POWER_LEFS) --liberty $(CHECK_LIBERTY) --power-liberty $(POWER_LIBERTY) \
-		--models $(CHECK_MODELS) --bench tb/portia_blw_tb.sv --simulate "$(SIMULATE)" \
+		--models $(CHECK_MODELS) --bench $(IDLE_BENCH) --simulate "$(SIMULATE)" \
 		--limit 15 --threads $(CHECK_THREADS)

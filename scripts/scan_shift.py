@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--harness", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--max-spread", type=int, help="largest difference in length between the compute chains")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -173,6 +174,12 @@ def main():
     total = sum(1 for master, _ in netlist.instances.values() if FLOP.match(master))
     if stitched != total:
         failures.append(f"{stitched} of {total} scan flops are in the chains")
+    compute = [expected[index][0] for index in range(CHAINS) if index not in MANAGEMENT_CHAINS]
+    spread = max(compute) - min(compute)
+    print(f"compute chains: {min(compute)} to {max(compute)} flops, spread {spread}"
+          + (f", limit {args.max_spread}" if args.max_spread is not None else ""))
+    if args.max_spread is not None and spread > args.max_spread:
+        failures.append(f"the compute chains differ by {spread} flops, more than {args.max_spread}")
     if failures:
         fail("; ".join(failures))
 

@@ -1,0 +1,60 @@
+# Release 1.1: the estimate clip counter, an ECO on the 1.0 database. The
+# 1.0 sources stay as released; make copies them under build/eco1/src and
+# applies the patches in eco/ to the copy.
+
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_CASES := $(sort $(wildcard eco/cases/*.json))
+ECO1_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py) $(wildcard tests/cases/*.json) $(ECO1_PATCHES) $(ECO1_CASES)
+
+.PHONY: eco1-sources
+
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/applied: $(call content,$(ECO1_INPUTS))
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests/cases
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp tests/cases/*.json $(ECO1_CASES) $(ECO1_SRC)/tests/cases/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) $(ECO1_SRC)/model/gen_vectors.py > $(ECO1_DIR)/vectors.log
+	touch $@
+
+# the released design's own checks, run on the ECO's database; the flow's
+# results are held old with -o, so that no stage of either flow runs again
+ECO1_RESULTS_FILES := $(foreach file,5_route.odb 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef 6_final.sdc,$(ECO1_DIR)/flow/results/asap7/portia_blw/base/$(file))
+ECO1_NETLIST := $(ECO1_DIR)/flow/results/asap7/portia_blw/base/6_final.v
+ECO1_DEF := $(ECO1_DIR)/flow/results/asap7/portia_blw/base/6_final.def
+# the released compute chains differ by one flop, and 17 registers are new
+ECO1_CHAIN_SPREAD ?= 4
+ECO1_CHECK_VARS = FLOW_WORK=$(ECO1_DIR)/flow VIEWS_DIR=$(ECO1_DIR)/views STACK_DIR=$(ECO1_DIR)/stack \
+	HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_TRIAL_DIR=$(ECO1_DIR)/handoff_trial CHECKS_DIR=$(ECO1_DIR)/checks \
+	$(foreach file,$(ECO1_RESULTS_FILES),-o $(file))
+ECO1_OWN := insertion-delay-routed check-liberty check-stack handoff handoff-trial
+ECO1_CHECKS := slvt-share utilization idle-ratio xcheck
+ECO1_CHECK_FILES = NETLIST=$(ECO1_NETLIST) DEF=$(ECO1_DEF) IDLE_BENCH=$(ECO1_SRC)/tb/portia_blw_tb.sv \
+	XCHECK_RTL="$(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))" \
+	XCHECK_NETLISTS="synth=$(ECO1_DIR)/synth/portia_blw.v routed=$(ECO1_NETLIST)"
+
+.PHONY: eco1-scan-shift eco1-checks
+eco1-scan-shift:
+	@$(PYTHON) scripts/scan_shift.py --netlist $(ECO1_NETLIST) --work $(ECO1_DIR)/checks/scan_shift \
+		--liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS) --harness tests/scan_shift_tb.sv \
+		--threads $(CHECK_THREADS) --max-spread $(ECO1_CHAIN_SPREAD)
+
+eco1-checks:
+	@failed=""; \
+	for target in eco1-clocks eco1-scan-shift; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(ECO1_OWN); do \
+	  $(MAKE) --no-print-directory $$target $(ECO1_CHECK_VARS) || failed="$$failed $$target"; \
+	done; \
+	for target in $(ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(ECO1_CHECK_VARS) $(ECO1_CHECK_FILES) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco1-checks: every check passed"
