@@ -6,6 +6,14 @@ ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_CASES := $(sort $(wildcard eco/cases/*.json))
+# settings of the ECO's layout stage: how far a new register may reach for a
+# scan chain, in um, the setup margin of the new paths, in ps, as the released
+# paths have about 25, and how far a new register's clock may lie from its
+# neighbours', in ps
+ECO_SCAN_REACH ?= 100
+ECO_SETUP_MARGIN ?= 20
+ECO_ARRIVAL_LIMIT ?= 10
+
 ECO1_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py) $(wildcard tests/cases/*.json) $(ECO1_PATCHES) $(ECO1_CASES)
 
 .PHONY: eco1-sources
@@ -47,7 +55,7 @@ eco1-scan-shift:
 
 eco1-checks:
 	@failed=""; \
-	for target in eco1-clocks eco1-scan-shift; do \
+	for target in eco1-clocks eco1-scan-shift eco1-clip-count; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in $(ECO1_OWN); do \
@@ -58,3 +66,40 @@ eco1-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco1-checks: every check passed"
+
+# sign-off's function checks of the ECO, on the patched copy
+.PHONY: eco1-bench
+eco1-bench: eco1-sources
+	$(SIGNOFF) run signoff/portia_blw_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j $(THREADS)
+
+# the clip counter's own testbench, with frames far shorter than the design's
+ECO1_CLIP_COUNT_DIR := $(ECO1_DIR)/clip_count
+ECO1_CLIP_COUNT_LOG := $(ECO1_CLIP_COUNT_DIR)/sim.log
+
+.PHONY: eco1-clip-count
+eco1-clip-count: eco1-sources
+	@mkdir -p $(ECO1_CLIP_COUNT_DIR)
+	@rm -f $(ECO1_CLIP_COUNT_LOG)
+	@printf '%s\n' $(abspath $(ECO1_SRC)/rtl/blw_pkg.sv $(ECO1_SRC)/rtl/blw_far_config.sv tests/eco1_clip_count_tb.sv) \
+		> $(ECO1_CLIP_COUNT_DIR)/files.f
+	@$(SIMULATE) sim-four-state SIM_FILES=$(ECO1_CLIP_COUNT_DIR)/files.f SIM_TOP=eco1_clip_count_tb \
+		SIM_LOG=$(ECO1_CLIP_COUNT_LOG) SIM_THREADS=2
+	@if grep -qx "sim: finished, exit 0" $(ECO1_CLIP_COUNT_LOG) && grep -q "^CLIP COUNT PASS" $(ECO1_CLIP_COUNT_LOG); then \
+	  grep -h "^CLIP COUNT PASS" $(ECO1_CLIP_COUNT_LOG); \
+	else \
+	  grep -h "CLIP COUNT\|^sim: " $(ECO1_CLIP_COUNT_LOG); \
+	  echo "eco1-clip-count: failed, see $(ECO1_CLIP_COUNT_LOG)"; exit 1; \
+	fi
+
+# the hand-off of release 1.1, written beside that of release 1.0 by make handoff
+.PHONY: eco1-handoff
+ifndef ECO1_VIEWS
+handoff: eco1-handoff
+endif
+eco1-handoff: eco1-final
+	$(MAKE) --no-print-directory handoff $(ECO1_CHECK_VARS) ECO1_VIEWS=1
+
+# picture of the ECO's routed layout
+.PHONY: eco1-layout-image
+eco1-layout-image: eco1-final
+	$(MAKE) --no-print-directory layout-image $(ECO1_CHECK_VARS) ECO1_VIEWS=1
