@@ -29,6 +29,10 @@ help:
 	@echo "checks           scan shift, four-state run, SLVT share, utilization and idle power"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "eco1-sources     release 1.1: the patched copy of the RTL, bench and model, and its vectors"
+	@echo "eco1-bench       release 1.1: sign-off's lock, design, bench, coverage and mutant checks"
+	@echo "eco1-final       release 1.1: the ECO on the 1.0 database, to GDS"
+	@echo "eco1-checks      release 1.1: the project's own checks on the ECO's database"
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -48,8 +52,9 @@ early: place
 ci:
 	bash .ci/run
 
-# from the RTL to GDS, then the whole sign-off and the project's own checks;
-# every step runs, and the failures are listed at the end
+# from the RTL to GDS, then the whole sign-off and the project's own checks,
+# for release 1.0 and then for the release 1.1 ECO on its database; every
+# step runs, and the failures are listed at the end
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
 SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
@@ -65,6 +70,9 @@ signoff: final layout-image
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(SIGNOFF_FINAL) || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) --no-print-directory eco1-final eco1-layout-image || failed="$$failed eco1-final"; \
+	$(SIGNOFF) run signoff/portia_blw_eco1.toml --out build/signoff/eco1_full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-eco1"; \
+	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

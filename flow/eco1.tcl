@@ -128,7 +128,8 @@ foreach register $eco_registers {
   if { ![regexp {^DFF([HL])QNx([123])_ASAP7_75t_} $master -> edge drive] } {
     error "eco: register $name is a $master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_L] $name]
+  # the database keeps a bus bit in a name escaped, as the released registers have it
+  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_L] [string map {[ \\[ ] \\]} $name]]
   foreach {pin ref} $pins {
     [$inst findITerm $pin] connect [patch_net $ref]
   }
@@ -463,7 +464,9 @@ foreach inst [$block getInsts] {
 }
 set pins_patched [signal_pins]
 global_route -start_incremental
-set repair_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# new logic gets the setup margin of the ECO, since the released cells around
+# it are held and only the new cells can be sized for it
+set repair_args [list -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
 if { [env_var_exists_and_non_empty ECO_REPAIR_ARGS] } {
   set repair_args [concat $repair_args $::env(ECO_REPAIR_ARGS)]

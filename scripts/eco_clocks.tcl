@@ -84,6 +84,11 @@ proc gates_above { net } {
   }
 }
 
+# the timer's pattern for a database name, whose bus bits are escaped there
+proc clock_pin { name } {
+  return [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]/CLK]
+}
+
 proc mean_arrival { pin } {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -114,14 +119,13 @@ foreach name $registers {
     incr failures
     continue
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
-  set own [mean_arrival $pin]
+  set own [mean_arrival [clock_pin $name]]
   set neighbours {}
   foreach iterm [$net getITerms] {
     set other [$iterm getInst]
     if { [$iterm isInputSignal] && $other ne $inst && [lsearch -exact $registers [$other getName]] < 0
          && [regexp {^(SDF|DFF)} [[$other getMaster] getName]] } {
-      lappend neighbours [mean_arrival [get_pins [string map {[ \\[ ] \\]} [$other getName]]/CLK]]
+      lappend neighbours [mean_arrival [clock_pin [$other getName]]]
     }
   }
   if { [llength $neighbours] == 0 } {

@@ -120,3 +120,10 @@ command = "make eco1-scan-shift"
 says = "the compute chains differ by"
 needs = ["build/eco1/flow/results/asap7/portia_blw/base/6_final.v", "build/eco1/flow/reports/asap7/portia_blw/base/5_4_eco1.rpt"]
 release = true
+
+[[fault]]
+name = "eco_count_saturates"
+build = "python3 tests/faults/eco1_count_saturates.py"
+command = "make eco1-clip-count -o build/eco1/src/applied"
+says = "CLIP COUNT FAIL"
+needs = ["build/eco1/src/rtl/blw_far_config.sv"]

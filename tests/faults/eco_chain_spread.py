@@ -7,7 +7,7 @@ from built_file import read, replace
 # chains' balance would leave them
 path = "build/eco1/flow/results/asap7/portia_blw/base/6_final.v"
 report = "build/eco1/flow/reports/asap7/portia_blw/base/5_4_eco1.rpt"
-new = [line.split()[1] for line in read(report).splitlines() if line.startswith("added ") and line.endswith(" register")]
+new = [line.split()[1].replace("\\", "") for line in read(report).splitlines() if line.startswith("added ") and line.endswith(" register")]
 if len(new) < 2:
     raise SystemExit(f"{report}: fewer than two new registers")
 
