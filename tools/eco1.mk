@@ -7,7 +7,6 @@ ECO1_FLOW := $(ECO1_DIR)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/portia_blw/base
 ECO1_PATCH := $(ECO1_DIR)/patch/patch.tcl
 ECO1_THREADS ?= 8
-ECO_SCAN_REACH ?= 100
 # hold repair buffers only the endpoints that miss the margin; by default the
 # router also pads endpoints that meet it
 ECO_REPAIR_ARGS ?= -hold_missed_only
@@ -41,14 +40,14 @@ $(ECO1_PATCH): $(ECO1_SYNTH_DIR)/synthesized $(RELEASED_RESULTS)/6_final.def $(c
 	mv $@.new $@
 
 # the patch, placement, clocking, scan and repair on the released routed database
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_PATCH) $(RELEASED_RESULTS)/6_final.def $(call content,flow/eco1.tcl $(FLOW_CONFIG))
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_PATCH) $(RELEASED_RESULTS)/6_final.def $(call content,flow/eco1.tcl $(FLOW_CONFIG) mk/eco1.mk tools/eco1.mk)
 	rm -rf $(ECO1_FLOW)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(RELEASED_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_3_released.odb
 	cp $(RELEASED_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_3_released.sdc
 	cp $(RELEASED_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG=5_4_eco1 \
-		ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO_SCAN_REACH=$(ECO_SCAN_REACH) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
+		ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO_SCAN_REACH=$(ECO_SCAN_REACH) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(call content,flow/supply_rc.tcl)
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -62,7 +61,6 @@ eco1-script:
 	$(ECO1_ORFS_RUN) flow-run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG=$(RUN_LOG)
 
 # each new register below the root gate, on a leaf net, with its neighbours' arrival
-ECO_ARRIVAL_LIMIT ?= 10
 ECO1_CLOCKS_LOG = $(ECO1_FLOW)/logs/asap7/portia_blw/base/eco1_clocks.log
 .PHONY: eco1-clocks
 eco1-clocks:
