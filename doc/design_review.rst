@@ -108,3 +108,79 @@ Second review
      - serious
      - The request toggle and transfer register are not reset. The compute half ignores requests until the realigned link-ready level arrives.
      - ``test=reset_mgmt`` (non-default configuration kept until the defaults arrive)
+
+Release 1.1
+-----------
+
+The request for release 1.1, the estimate clip count made as a functional
+ECO on the release 1.0 database, was read against the requirements, the 1.0
+design and the sign-off tool's rules for a frozen database (findings E1 to
+E5). The plan of the change was then examined by a reader who had only the
+requirements, the plan and the request, and who worked concrete cases
+through it (findings A1 to A6). Each finding came with a failing case, and
+each is fixed as stated. Runs named rNN are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Widening the status decode changes the next state of the register file's access registers and of the capture register. Their new cones arrive under new gate names, the old gates drive nothing and are swept, and a frozen placement that excepts only the new clock sinks fails on each removed cell.
+     - serious
+     - The swept cells are listed under the frozen table's ``except`` from the ECO's one-line-a-cell report, released cells are locked in legalization and kept from resizing, and the clock gates whose enables change are rewired, not replaced.
+     - sign-off ``frozen`` on the ECO configuration: 59 cells swept and excepted, 17 new clock sinks, 0 released cells moved (r21)
+   * - E2
+     - Seventeen new flops beside the estimate logic all fall in one vertical chain strip, against the balance of the compute chains.
+     - serious
+     - Each new flop goes ahead of a flop of the shortest compute chain within 100 um. The bound is tightened by A4.
+     - ``make eco1-scan-shift``: chains of 1,048 (three) and 1,049 (four) flops and 270, each flushed (r21)
+   * - E3
+     - A clip flag on the snapshots' boundary-enabled gate misses clips in mid-frame, and flops on the root gate's own output see the clock about 150 ps early, which costs setup on the estimate path and hold into the capture register.
+     - serious
+     - The flag is clocked from a leaf net of the root gate's tree and the count from the snapshots' clock gates, each beside registers of matching arrival.
+     - ``test=clips`` (a clip in mid-frame); ``make eco1-clocks`` (every new register within 1 ps of its neighbours); sign-off slack (r21)
+   * - E4
+     - The bench drives ``rst_n`` on ``clk`` edges, and 18 cycles (15.98 ns) are below the four management cycles (16 ns) that the interface asks.
+     - minor
+     - One compute reset of 19 cycles (16.87 ns) in mid-traffic, with an access in the first management cycle after it.
+     - ``test=clips``
+   * - E5
+     - A seventh snapshot does not fit the 1.0 snapshot line, and a change of the model in place would stop the 1.0 rounding fault's patch from applying.
+     - minor
+     - The model's change is a patch in ``eco/`` applied to a copy, and the ECO's vectors have a 144-bit snapshot line and a folder of their own under ``build/eco1/src``.
+     - ``make check-vectors`` and the 1.0 faults in ``make signoff`` (r22)
+   * - A1
+     - A far sum out of range puts the estimate at a rail up to and including the boundary edge that replaces it. Whether that edge belongs to the frame that ends or to the one that begins decides whether an episode of k frames counts k or k + 1, and the model and the RTL could differ.
+     - serious
+     - The specification states the rule in edges: the frame that ends at boundary edge b holds edges b - 256 to b - 1, and a clip at the boundary edge counts in the frame that begins there. The flag restarts at each boundary edge with that edge's own clip.
+     - model tests of a clip at the boundary edge and at the edge before it; ``test=clips`` (a far-sum episode and a frame whose only clip is its boundary edge)
+   * - A2
+     - A register on a free-running leaf ahead of the root gate keeps counting through a sleep, because the boundary enable stays high while the sequencer is frozen.
+     - serious
+     - Every new register is clocked through the root gate, and a check finds each one's gates by query.
+     - ``make eco1-clocks``, with a fault that moves the flag onto the root gate's output; ``test=clips`` (reads while asleep)
+   * - A3
+     - The clip flag's fan-in cone is the estimate's rounding adder, so bringing in whole cones would add a second 35-bit adder on the flops that start the loop's last cycle.
+     - serious
+     - The patch reuses every released net that has the same value and reads the same registers, so the flag reads the estimate register's existing saturation select and no cell of the estimate's cone is added or swept.
+     - the ECO's one-line-a-cell report (two cells for the flag); equivalence of the final netlist with the resynthesized one and with the RTL (r21)
+   * - A4
+     - The bound "1.0 spread plus the new flops" passes with all new flops in one chain.
+     - minor
+     - The bound is the 1.0 spread plus one for every seven new flops, 4 flops, and the insertion balances the chains.
+     - ``make eco1-scan-shift`` with ``--max-spread 4``, and a fault that strings the new flops into one chain
+   * - A5
+     - No bench run reaches 2^16 frames, so the count's upper bits and its wrap are untested, and a count that saturates would pass.
+     - minor
+     - A unit bench of the module that holds the count drives frames of one to three edges past the wrap, against a model of its own. The sign-off bench may not reach inside the design, so the count is not preloaded there.
+     - ``make eco1-clip-count`` (73,566 frames, one wrap, two carries into bit 6), with a fault that saturates the count
+   * - A6
+     - A decode slip that answers 0x17 with OK would pass runs that read only 0x16.
+     - minor
+     - All eight 1.0 scenarios run again with the patched model, and the packets run reads and writes 0x16 and reads 0x17.
+     - the ECO bench's nine runs

@@ -224,9 +224,17 @@ boundary, and are read through the domain bridge.
      - read
      - 0
      - ``sat_16(F >> 10)``
+   * - 0x16
+     - ESTIMATE_CLIPS
+     - read
+     - 0
+     - frames, of those ended since the compute reset, in which the estimate register was loaded with a saturation value, modulo 2^16 (release 1.1)
 
 The status snapshots read 0 until the first frame boundary after a compute
-reset. Any other address answers ERROR.
+reset. Any other address answers ERROR. ESTIMATE_CLIPS is added in release
+1.1; in release 1.0 address 0x16 answers ERROR. The specification (section
+Estimate clip count) states which edges belong to a frame and what counts as
+a clip.
 
 Where requests meet
 -------------------

@@ -336,3 +336,60 @@ no Liberty arc carries, so their setup arcs come from a second model of the
 same session with ideal clocks, each clock slewed as the tree slews it at
 the capturing register. Every port arc then lies within 5 ps of the macro's
 own timing (0.57 ps at worst in run r13).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the ESTIMATE_CLIPS status register as a functional ECO on
+the routed database of release 1.0, which stays as released and buildable.
+The patched RTL is synthesized with the release's own synthesis script. Flat
+synthesis of the changed RTL restructures the whole netlist, so the changed
+registers cannot be found by comparing structure: of 7,610 registers, 6,683
+have fan-in cones that differ in structure between the two netlists. They are
+found by function instead. The released routed netlist and the resynthesized
+one are simulated together on 65,536 random patterns from matched registers,
+ports and SRAM outputs, and a register or clock gate input whose value
+differs is changed. The cone that the patch brings in stops at every net of
+the released layout that has the same value and reads the same registers, so
+existing logic is reused where it computes the same function, and the
+equivalence check of the final netlist decides. The patch then holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers or gates
+     - Cells
+   * - capture register's seven-way read multiplexer
+     - ``u_domain_bridge.capture`` (16)
+     - most of the logic copied
+   * - status decode widened to 0x16
+     - ``access_done``, ``access_status``, ``status_read``, ``status_waiting``, and the enables of the clock gates of ``access_rdata`` and ``status_index``
+     - decode gates; the gates' enables are rewired, the gates kept
+   * - clip count
+     - 16 new registers on the snapshots' clock gates
+     - incrementer and a hold multiplexer on each bit
+   * - frame clip flag
+     - 1 new register on a leaf of the root gate's tree
+     - two gates, reading the estimate register's existing saturation select
+   * - scan
+     - the 17 new registers in the compute chains
+     - none
+
+Synthesis gives the count a clock gate of its own, enabled by the reset or a
+boundary with a clipped frame. No released gate has that enable, so the count
+goes on the gates of the other snapshots, whose enable (reset or boundary)
+covers it, with a multiplexer that holds each bit when the count does not
+advance. The patch computation, run before any layout of the ECO, gives 169
+logic cells and 17 registers. Hold repair of the new paths at both corners is
+allowed three cells a new register, so the estimate is 240 cells added, and
+the ECO's sign-off configuration bounds the cells added at twice that, 480.
+Every released cell keeps its place and size: released cells are locked in
+legalization and marked don't-touch in repair, and only new cells move.
+
+The compute chains are extended by inserting each new register ahead of a
+flop of the shortest compute chain that has a flop within 100 um, so the
+chains stay balanced. The released chains differ by one flop, and the bound
+for the ECO is that spread plus one for every seven new registers, rounded
+up, 4 flops. A new register is never the last of a chain, so no chain ends
+on a new register or on a synchronizer's first stage.

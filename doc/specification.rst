@@ -446,6 +446,50 @@ request equal to the synchronized acknowledge, raises link-ready, and sends
 the configuration. A management reset does the same when it ends, after four
 cycles for the acknowledge synchronizer to fill.
 
+Estimate clip count (release 1.1)
+---------------------------------
+
+Release 1.1 adds one status register, ESTIMATE_CLIPS at address 0x16 with
+status index 6, so that a cable fault or a wander beyond the canceller's
+range can be told apart from ordinary adaptation at link bring-up. It is made
+as an ECO on the release 1.0 database, and nothing else of the function and
+no port changes.
+
+Gated edges are counted from 0 after each compute reset, as elsewhere in this
+document. At gated edge ``t`` the estimate register is loaded with
+``W = sat_12(R)``, where ``R = (N + F + 2^9) >> 10`` is the rounded sum. Edge
+``t`` clips when ``R < -2048`` or ``R > 2047``, so that a saturation value is
+chosen. A loaded 2047 or -2048 that comes from an in-range ``R`` is not a
+clip.
+
+The frame that ends at the frame-boundary edge ``b`` holds the gated edges
+``b - 256`` to ``b - 1``, which are the edges whose estimates are used in
+that frame's cycles. An estimate loaded at the boundary edge itself belongs to
+the frame that begins there. At every frame-boundary edge, together with the
+other snapshots, ESTIMATE_CLIPS is loaded with its previous value plus one,
+modulo 2^16, if one or more edges of the frame ending there clipped, and with
+its previous value otherwise. The first value is therefore loaded at edge 256
+and counts the clips at edges 0 to 255. ``F`` changes only at boundary
+edges, and ``W`` is formed from the ``F`` of the cycle before its edge. A far
+sum that drives ``R`` out of range for ``k`` frames therefore puts ``W`` at a
+rail from the edge after the boundary that loaded it up to and including the
+boundary that replaces it, and such an episode counts ``k + 1`` frames.
+
+Only gated edges count. While the root gate is closed nothing is loaded, and
+the count and the record of the current frame hold, so the edges after a
+wake-up continue the same frame. A compute reset clears both. Every rule of
+the interface description for status registers holds for ESTIMATE_CLIPS: it
+reads 0 until the first frame boundary after a compute reset, holds its value
+while the port sleeps, answers UNAVAILABLE while the compute domain is in
+reset, and a read across a frame boundary returns either snapshot.
+
+In the RTL, a flag of the frame's clips is loaded at every gated edge from
+the saturation select of the estimate register, and restarts at each
+boundary edge with that edge's own clip. The count is loaded at the boundary
+edge with the flag added. The flag is clocked from a leaf of the root gate's
+tree and the count from the snapshots' clock gates, so neither sees an edge
+while the port sleeps.
+
 Design hazards
 --------------
 
