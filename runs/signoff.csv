@@ -18,3 +18,22 @@ portia_blw,setup_slack_ns,0.027362
 portia_blw,synth_cells,46167
 portia_blw,timed_endpoints,32346
 portia_blw,wire_length_um,237484
+portia_blw_eco1,bench_decisions_per_kcycle,5000
+portia_blw_eco1,bench_forward_latency_cycles,2
+portia_blw_eco1,bench_idle_end_ns,5754
+portia_blw_eco1,bench_idle_start_ns,3984
+portia_blw_eco1,bench_load_end_ns,3981
+portia_blw_eco1,bench_load_start_ns,240
+portia_blw_eco1,cell_area_um2,7722.57
+portia_blw_eco1,core_area_um2,18604.1
+portia_blw_eco1,die_area_um2,19236.9
+portia_blw_eco1,excepted_endpoints,262
+portia_blw_eco1,exceptions,18
+portia_blw_eco1,hold_slack_ns,0.009314
+portia_blw_eco1,max_delays_ns,4.888
+portia_blw_eco1,period_ns,0.888
+portia_blw_eco1,power_mw,48.0588
+portia_blw_eco1,setup_slack_ns,0.027362
+portia_blw_eco1,synth_cells,46116
+portia_blw_eco1,timed_endpoints,32414
+portia_blw_eco1,wire_length_um,240992
