@@ -11,6 +11,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
 
+# the released parasitics, so that scan links avoid registers short of slack
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_RELEASED_SPEF)
+}
+
 # the released cells and nets, for the report, the locks and the reroute
 remove_fillers
 array set master_of {}
@@ -360,6 +365,24 @@ proc link_target { net } {
   }
   return NULL
 }
+# A new flop ahead of a chain flop loads the link net that feeds it. Where a
+# register drives that net straight, it is a functional output, so the
+# register must have setup slack to spare for the extra wire.
+proc link_slack { flop } {
+  set link [[$flop findITerm SI] getNet]
+  foreach iterm [$link getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { ![regexp {^SDF} [[$driver getMaster] getName]] } {
+        return 1e9
+      }
+      set name [string map {[ \\[ ] \\]} [string map {\\ ""} [$driver getName]]]
+      set slack [get_property [get_pins $name/QN] slack_max]
+      return [expr { [string is double -strict $slack] ? $slack : -1e9 }]
+    }
+  }
+  return 1e9
+}
 set chains {}
 for { set i 0 } { $i < $::env(SCAN_CHAINS_COMPUTE) } { incr i } {
   set net [[$block findBTerm "scan_in\[$i\]"] getNet]
@@ -396,6 +419,9 @@ foreach entry [lsort -integer -index 1 $by_x] {
         continue
       }
       set d [distance [$flop getLocation] $location]
+      if { $d >= $nearest_distance || [link_slack $flop] < $::env(ECO_SCAN_SLACK) } {
+        continue
+      }
       if { $d < $nearest_distance } {
         set nearest $flop
         set nearest_distance $d

@@ -7,10 +7,12 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_CASES := $(sort $(wildcard eco/cases/*.json))
 # settings of the ECO's layout stage: how far a new register may reach for a
-# scan chain, in um, the setup margin of the new paths, in ps, as the released
+# scan chain, in um, the setup slack in ps of a register whose output a scan
+# link may extend, the setup margin of the new paths, in ps, as the released
 # paths have about 25, and how far a new register's clock may lie from its
 # neighbours', in ps
 ECO_SCAN_REACH ?= 100
+ECO_SCAN_SLACK ?= 150
 ECO_SETUP_MARGIN ?= 20
 ECO_ARRIVAL_LIMIT ?= 10
 

@@ -45,21 +45,23 @@ def successor(net):
 
 
 # each new register out of its chain
-first_next = None
-first_link = None
+anchor = None
 for name in new:
     link, _, _ = pin(name, "SI")
     output, _, _ = pin(name, "QN")
     following = successor(output)
     set_si(following, link)
-    if first_next is None:
-        first_next, first_link = following, link
+    set_si(name, "1'b0")
+    if anchor is None and following not in new:
+        anchor = following
+if anchor is None:
+    raise SystemExit(f"{path}: every new register is followed by another")
 
-# all of them ahead of the first one's successor
-previous = first_link
+# all of them ahead of one released register
+previous, _, _ = pin(anchor, "SI")
 for name in new:
     set_si(name, previous)
     previous, _, _ = pin(name, "QN")
-set_si(first_next, previous)
+set_si(anchor, previous)
 replace(path, text)
-print(f"chain spread: {len(new)} new registers strung ahead of {first_next} in {path}")
+print(f"chain spread: {len(new)} new registers strung ahead of {anchor} in {path}")
