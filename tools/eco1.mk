@@ -47,7 +47,8 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_PATCH) $(RELEASED_RESULTS)/6_final.def $(cal
 	cp $(RELEASED_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_3_released.sdc
 	cp $(RELEASED_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG=5_4_eco1 \
-		ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO_SCAN_REACH=$(ECO_SCAN_REACH) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+		ECO_PATCH=$(abspath $(ECO1_PATCH)) ECO_SCAN_REACH=$(ECO_SCAN_REACH) ECO_SCAN_SLACK=$(ECO_SCAN_SLACK) \
+		ECO_RELEASED_SPEF=$(abspath $(RELEASED_RESULTS)/6_final.spef) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(call content,flow/supply_rc.tcl)
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
