@@ -12,11 +12,24 @@ and the floorplan, power grid and clock tree in the Portia-BLW physical plan.
 Figures of the layout come from run r15 and are collected in the last
 section.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ESTIMATE_CLIPS status register at address 0x16 and
+changes nothing else at the ports: the pins, their order, the outline, the
+grid and the clock tree's structure are those of release 1.0, and a read of
+0x16 that answered ERROR now answers with the count. It is an ECO on the 1.0
+database, so the 1.1 views replace the 1.0 views one for one. ``make
+handoff`` writes the 1.0 views into ``build/handoff`` and the 1.1 views into
+``build/eco1/handoff``, each with a ``SHA256SUMS`` file, and the description
+below holds for both. The figures of this page are those of release 1.0
+(run r15) unless a row names a run of release 1.1.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-routed database, with a ``SHA256SUMS`` file.
+``make handoff`` writes the views from the final routed database of each
+release.
 
 .. list-table::
    :header-rows: 1

@@ -666,6 +666,20 @@ from the scenario ``tests/cases/NAME.json``.
 What each run exercises and the format of the files are given in the
 Portia-BLW verification document (sections Runs and Files of a run).
 
+Release 1.1 model and vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model of release 1.1 is the model above with ``eco/model.patch`` applied
+(blob ``29041e62e2d1e83858c0667ec7a7022bda7ce313``), and its scenarios are
+the eight above with ``eco/cases.patch`` applied (blob
+``637ded8e57ec3b75aacac80fe84e389c902a681c``) and ``eco/cases/clips.json``.
+``make eco1-sources`` writes the vectors of the nine runs from them into
+``build/eco1/src/tests/cases/``, and they are not committed. The patched RTL
+was compared with them in runs r21 and r22 (commit 3c13bee), where the nine
+runs passed on the RTL, the resynthesized netlist and the final netlist of
+the ECO. The verification document (section Release 1.1) gives the format
+of their snapshot line.
+
 Rebuilding and checking the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -159,3 +159,59 @@ survive, and each was studied:
   cycle before the acknowledge is seen, and the specification accepts either
   snapshot there, so no test can tell them apart. This is a listed weakness
   of the specification, not of the testbench.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ESTIMATE_CLIPS (specification, section Estimate clip
+count). The 1.0 model, bench and vectors stay as released. The model and the
+bench of 1.1 are patches in ``eco/`` that ``make eco1-sources`` applies to a
+copy in ``build/eco1/src``, together with the RTL patch. The same command
+copies the eight 1.0 scenarios and the new one, ``eco/cases/clips.json``,
+applies ``eco/cases.patch`` to three of them, and writes every run's vectors
+into ``build/eco1/src/tests/cases/NAME/`` with the patched model. The 1.1
+vectors are generated at build time and not committed.
+
+The 1.1 ``snapshots.hex`` line is 144 bits: the kind in bits 143:140, the
+``clk`` edge in bits 139:112, and the seven snapshots in address order in
+bits 111:0, STATE in bits 15:0 up to ESTIMATE_CLIPS in bits 111:96. Word 5
+of ``meta.hex`` gives the number of snapshots a line, 7, and the patched
+bench refuses vectors that give another number, so it cannot run on the 1.0
+vectors by mistake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What 1.1 adds
+   * - ``test=saturation``
+     - eleven ESTIMATE_CLIPS reads while the estimate sits at a rail in both epochs, two of them across the boundaries at which the count moves, one waiting when the compute reset begins (UNAVAILABLE) and one in frame -1 after it
+   * - ``test=random``
+     - four reads of a count that stays 0, since no frame clips
+   * - ``test=packets``
+     - a read and a write of 0x16 (the write answers ERROR), and the ERROR read moved from 0x16 to 0x17
+   * - ``test=clips``
+     - clips from the far tail alone, with the far tail switched by frame so that one frame clips from its second edge to its end and the next only at its boundary edge; a sleep in mid-frame with reads while asleep; reads across the boundaries where the count moves; a compute reset of 19 ``clk`` cycles (16.87 ns) in mid-frame and mid-traffic, with a read in the first management cycle after it
+   * - the other five 1.0 runs
+     - the seventh snapshot is checked wherever a status read meets it
+
+The count's upper bits and its wrap at 2^16 need 65,536 frames, which no
+bench run reaches in its time. ``make eco1-clip-count`` runs a unit bench
+of the module that holds the count, ``tests/eco1_clip_count_tb.sv``, in the
+four-state simulator. It drives frames of one to three edges with random
+clips against a model of its own, and passes only after the count has
+wrapped once, carried into bit 6 twice and held through a frame without a
+clip. A fault that saturates the count at 0xFFFF makes it fail.
+
+The model's own tests grew from 25 to 33. The new ones cover a rounded sum of
+exactly 2047 or -2048 (no clip), a clip at the boundary edge against one at
+the edge before, one count a frame however many edges clip, the wrap, a
+sleep and a 19-cycle compute reset.
+
+In the whole sign-off of the ECO configuration (run r21), the bench passed
+its nine runs on the patched RTL, gate simulation passed them on the
+resynthesized and the final netlists from four start states each, coverage
+reached 98.97% of lines and 97.41% of branches, and the mutant check caught
+28 of 30 over all modules and 19 of 20 in control logic. No mutant in the new
+logic survived in that draw. The survivors are the three 1.0 mutants above
+and their places have not changed.

@@ -179,6 +179,83 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 46,167 synthesized, 52,446 routed
      - 7,705.2 routed
 
+   * - r16
+     - release 1.1 ECO on r15's database, first trial (working tree)
+     - ECO routed, not signed off
+     - -52.8 (router, SS)
+     - not read
+     - +10.9 (router, FF)
+     - 0
+     - 0
+     - 46,116 synthesized; 186 + 808 added, 59 removed, 1 released cell moved
+     - not read
+
+   * - r17
+     - as r16, with the patch reading only released nets of equal support, hold repair of missing endpoints only, released cells don't-touch
+     - ECO routed, not signed off
+     - +5.0 (router, SS)
+     - 0
+     - +10.8 (router, FF)
+     - 0
+     - 0
+     - 186 + 4 added, 59 removed, 0 moved; chains 1,046 to 1,051
+     - not read
+
+   * - r18
+     - as r17, scan reach 100 um
+     - ECO routed; sign-off of logic, timing and layout FAIL (parasitics, power, ir)
+     - +1.6 (router, SS)
+     - 0
+     - +10.2 (router, FF)
+     - 0
+     - 0
+     - 186 + 3 added, 59 removed, 0 moved; chains 1,048 and 1,049
+     - not read
+
+   * - r19
+     - as r18, new registers with escaped bus bits
+     - ECO routed; sign-off of logic, timing and layout PASS (20 checks)
+     - +10.4 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 188 added, 59 removed, 0 moved
+     - 7,722.7 routed
+
+   * - r20
+     - as r19, setup margin of 20 ps for the new paths
+     - ECO routed, not signed off
+     - +6.3 (router, SS)
+     - 0
+     - +10.2 (router, FF)
+     - 0
+     - 0
+     - 186 + 3 added, 59 removed, 0 moved
+     - not read
+
+   * - r21
+     - a13b5b0, scan links only from registers with 150 ps of setup slack
+     - ECO routed, whole sign-off of the ECO configuration PASS (30 checks), every own check on the ECO database passes
+     - +27.4 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 188 added (186 patch, 2 repair), 59 removed, 0 moved
+     - 7,722.6 routed
+
+   * - r22
+     - 3c13bee, release 1.1; make signoff in a clean clone from an empty build folder (1.0, then the ECO), then the ECO's sign-off with --release
+     - routed; whole sign-off PASS for 1.0 and for the ECO, every own check on both databases passes
+     - +27.4 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 188 added, 59 removed, 0 moved; 52,575 routed
+     - 7,722.6 routed
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -221,3 +298,9 @@ which raised hold at FF from +8.4 to +10.3 ps (``r14_routed_eco.rst``).
 r15 is release 1.0: the same layout with the complete models, the hand-off
 trial and the faults of the project's own checks, signed off with and
 without ``--release`` (``r15_release.rst``).
+
+r16 to r21 built the release 1.1 ECO on r15's routed database in the working
+tree, with r15's build folder, whose 1.0 stages are unchanged by the ECO's
+commits. Their record is ``r16_r21_eco1.rst``. Router figures are the ECO
+stage's own timing on its extracted parasitics. r22 is release 1.1, built from a clean clone
+(``r22_release_1_1.rst``).
