@@ -10,7 +10,7 @@ second time with ``--release`` on the same final database:
    make signoff SIGNOFF_ARGS=--record FLOW_CORES=8
    signoff run signoff/portia_blw_eco1.toml --release --out build/signoff/eco1_release -j 8
 
-The first took 69 minutes. It rebuilt release 1.0 from the RTL to GDS, signed
+The first took 69 minutes and the second 16. The first rebuilt release 1.0 from the RTL to GDS, signed
 it off and ran its own checks, then built the ECO on that database, signed
 it off and ran the own checks on the ECO database. ``--record`` wrote
 ``runs/signoff.csv`` unchanged.
@@ -97,3 +97,16 @@ but for the GDS, whose header carries the time it was written.
    * - Mutants, all and control
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
+
+With ``--release`` on the ECO's final database:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 129 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS portia_blw_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The three faults are those of the ECO's new checks: a clip flag clocked from
+the root gate's output, the new registers strung into one chain, and a count
+that saturates.
