@@ -29,11 +29,12 @@ frozen check and the ECO's goals among them), and every check of the
 project's own passed on both databases. `signoff run
 signoff/portia_blw_eco1.toml --release` on the ECO's final database gave
 SIGNOFF PASS (31 checks, faults 3 of 3, record 21 of 21), as recorded in
-`runs/r22_release_1_1.rst`. `signoff/pending`
-is empty.
+`runs/r22_release_1_1.rst`. `signoff/pending` is empty.
 
 **Release 1.0 stays buildable.** The 1.0 RTL, bench, vectors, model,
-constraints and flow are unchanged. The ECO's RTL, bench, model and scenario
+constraints, synthesis script and flow are unchanged, and the scan-shift
+check and the idle-power rule gained options that the 1.0 runs leave at
+their defaults. The ECO's RTL, bench, model and scenario
 changes are patches in `eco/`, which `make eco1-sources` applies to a copy in
 `build/eco1/src`, and the ECO is a stage of its own (`flow/eco1.tcl`) that
 reads the 1.0 final database. `make final` and `signoff run
