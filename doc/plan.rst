@@ -376,11 +376,11 @@ equivalence check of the final netlist decides. The patch then holds:
      - the 17 new registers in the compute chains
      - none
 
-Synthesis gives the count a clock gate of its own, enabled by the reset or a
-boundary with a clipped frame. No released gate has that enable, so the count
+Synthesis gives the count a clock gate of its own, and the patch
+computation finds no released gate with an equal enable. The count therefore
 goes on the gates of the other snapshots, whose enable (reset or boundary)
-covers it, with a multiplexer that holds each bit when the count does not
-advance. The patch computation, run before any layout of the ECO, gives 169
+is high in every pattern in which the new one is, with a multiplexer that
+holds each bit when the new enable is low. The patch computation, run before any layout of the ECO, gives 169
 logic cells and 17 registers. Hold repair of the new paths at both corners is
 allowed three cells a new register, so the estimate is 240 cells added, and
 the ECO's sign-off configuration bounds the cells added at twice that, 480.
