@@ -110,3 +110,15 @@ With ``--release`` on the ECO's final database:
 The three faults are those of the ECO's new checks: a clip flag clocked from
 the root gate's output, the new registers strung into one chain, and a count
 that saturates.
+
+Release 1.0's configuration was then run with ``--release`` on its own final
+database in the same build folder, so that its 14 faults were planted again
+after the scan-shift check and the idle-power rule gained their options:
+
+.. code-block:: text
+
+   signoff run signoff/portia_blw.toml --release --out build/signoff/release -j 8
+
+   PASS  faults       14 of 14 items passed, 564 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS portia_blw: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -70,7 +70,7 @@ names another run. Release 1.0's figures are in `runs/r15_release.rst`.
 | Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | sign-off mutants |
 | Scan | eight chains, none across domains; compute chains within 4 flops | 1,048 (three), 1,049 (four), 270 flops, each flushed | `make eco1-checks` (eco1-scan-shift) |
 | Four-state run | no unknown control output after reset | none, on the patched RTL, the resynthesized and the routed netlists | `make eco1-checks` (xcheck) |
-| Own checks seen to fail | each check fails on a damaged input | 1 of 1 in a normal run, 3 of 3 at a release (the ECO's new checks); release 1.0's 14 in its own configuration | sign-off faults |
+| Own checks seen to fail | each check fails on a damaged input | the ECO's new checks: 1 of 1 in a normal run, 3 of 3 with `--release`; release 1.0's configuration: 14 of 14 with `--release` in r22 | sign-off faults |
 
 The ECO's own figures:
 
