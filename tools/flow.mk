@@ -16,10 +16,22 @@ PORTIA_SHIFT_SDC ?= build/synth/portia_blw.shift.sdc
 # a committed flow/outline.mk freezes the outline
 PORTIA_OUTLINE ?= $(if $(wildcard flow/outline.mk),flow/outline.mk,$(FLOW_WORK)/outline.mk)
 
-FLOW_CONFIG = flow/config.mk
+FLOW_CONFIG ?= flow/config.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/portia_blw/base
 PLACED_DEF = $(FLOW_RESULTS)/placed.def
 PLACED_NETLIST ?= $(FLOW_WORK)/portia_blw.placed.v
+
+# a later layout of the same flow passes settings to single stages and names
+# the files that those settings add to a stage's inputs
+FLOW_CONFIG_INCLUDES ?=
+FLOW_CTS_VARS ?=
+FLOW_CTS_INPUTS ?=
+FLOW_GRT_VARS ?=
+FLOW_GRT_INPUTS ?=
+FLOW_ECO_VARS ?=
+FLOW_ECO_INPUTS ?=
+FLOW_RECOVER_SCRIPT ?=
+FLOW_RECOVER_VARS ?=
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) \
@@ -49,7 +61,8 @@ $(FLOW_WORK)/outline.mk: $(call content,$(PORTIA_NETLIST)) $(call content,flow/o
 	mv $@.new $@
 
 # netlist into the database
-$(FLOW_RESULTS)/1_synth.odb: $(call content,$(PORTIA_NETLIST)) $(call content,$(PORTIA_SDC)) $(call content,$(PORTIA_OUTLINE)) $(call content,$(FLOW_CONFIG))
+$(FLOW_RESULTS)/1_synth.odb: $(call content,$(PORTIA_NETLIST)) $(call content,$(PORTIA_SDC)) $(call content,$(PORTIA_OUTLINE)) \
+		$(call content,$(FLOW_CONFIG) $(FLOW_CONFIG_INCLUDES))
 	mkdir -p $(FLOW_RESULTS)
 	cp $(PORTIA_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(PORTIA_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -101,12 +114,13 @@ $(FLOW_WORK)/placed.png: $(PLACED_DEF) $(call content,flow/image.tcl)
 	$(ORFS_RUN) flow-image PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $@)
 
 # clock tree, with timing repair in its closing hook
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl) $(call content,flow/post_cts.tcl)
-	$(ORFS) do-4_1_cts do-4_cts
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl) $(call content,flow/post_cts.tcl) \
+		$(call content,$(FLOW_CTS_INPUTS))
+	$(ORFS) do-4_1_cts do-4_cts $(FLOW_CTS_VARS)
 
 # global route with repair, detailed route, fill cells, routed ECO
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(FLOW_GRT_INPUTS))
+	$(ORFS) do-5_1_grt $(FLOW_GRT_VARS)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
@@ -116,9 +130,21 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 
 # ECO on the routed database: repair at both corners on extracted parasitics,
 # legalization of the changed cells and routing of the changed nets only
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,flow/eco.tcl)
-	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG=5_4_eco
+ifeq ($(FLOW_RECOVER_SCRIPT),)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,flow/eco.tcl) $(call content,$(FLOW_ECO_INPUTS))
+	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG=5_4_eco $(FLOW_ECO_VARS)
 	$(ORFS) do-5_route.sdc
+else
+# with a power-recovery stage after the ECO, which swaps cells of equal
+# footprint and needs no routing
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,flow/eco.tcl) $(call content,$(FLOW_ECO_INPUTS))
+	$(ORFS_RUN) flow-run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG=5_4_eco $(FLOW_ECO_VARS)
+	mv $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call content,$(FLOW_RECOVER_SCRIPT))
+	$(ORFS_RUN) flow-run RUN_SCRIPT=$(abspath $(FLOW_RECOVER_SCRIPT)) RUN_LOG=5_5_recover $(FLOW_RECOVER_VARS)
+	$(ORFS) do-5_route.sdc
+endif
 
 # extraction, final database and the DEF that sign-off reads
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(call content,flow/supply_rc.tcl)

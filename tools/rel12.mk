@@ -1,0 +1,28 @@
+# release 1.2: the layout flow of release 1.0 on the patched netlist, in its
+# own folder, with the stages' settings of release 1.2
+
+# hold repair buffers only the endpoints that miss the stage's margin; by
+# default the router also pads endpoints that meet it
+REL12_REPAIR_ARGS ?= -hold_missed_only
+REL12_THREADS ?= 4
+
+REL12_FLOW_VARS = FLOW_WORK=$(REL12_FLOW) FLOW_CONFIG=flow/config_rel12.mk FLOW_CONFIG_INCLUDES=flow/config.mk \
+	FLOW_CORES=$(REL12_THREADS) PORTIA_NETLIST=$(ECO1_SYNTH_DIR)/portia_blw.v \
+	FLOW_CTS_VARS='HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_CTS) REPAIR_TIMING_ARGS=$(REL12_REPAIR_ARGS)' \
+	FLOW_CTS_INPUTS='mk/rel12.mk tools/rel12.mk $(REL12_CTS_INPUTS)' \
+	FLOW_GRT_VARS='HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_GRT) REPAIR_TIMING_ARGS=$(REL12_REPAIR_ARGS)' \
+	FLOW_GRT_INPUTS='mk/rel12.mk tools/rel12.mk flow/repair_args.tcl' \
+	FLOW_ECO_VARS='HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_ECO) REPAIR_TIMING_ARGS=$(REL12_REPAIR_ARGS)' \
+	FLOW_ECO_INPUTS='mk/rel12.mk tools/rel12.mk' \
+	$(if $(REL12_RECOVER_SCRIPT),FLOW_RECOVER_SCRIPT=$(REL12_RECOVER_SCRIPT))
+
+# any layout target or check of the flow on the release 1.2 folder, such as
+# rel12-place, rel12-final or rel12-insertion-delay-routed
+rel12-%: $(ECO1_SYNTH_DIR)/synthesized
+	$(MAKE) --no-print-directory $* $(REL12_FLOW_VARS) $(REL12_CHECK_VARS)
+
+# the cells of a layout database, which only the router reads
+%.cells.tsv: %.odb $(call content,scripts/list_cells.tcl)
+	LIST_CELLS_DB=$< LIST_CELLS_OUT=$@.new laypnr -no_init -exit scripts/list_cells.tcl > $@.log 2>&1 \
+		|| { tail -5 $@.log; exit 1; }
+	mv $@.new $@
