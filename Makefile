@@ -84,3 +84,5 @@ include mk/checks.mk
 include mk/handoff_trial.mk
 include mk/eco1.mk
 include tools/eco1.mk
+include mk/rel12.mk
+include tools/rel12.mk

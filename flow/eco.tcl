@@ -74,7 +74,11 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
-repair_timing_helper
+set repair_args {}
+if { [env_var_exists_and_non_empty REPAIR_TIMING_ARGS] } {
+  set repair_args $::env(REPAIR_TIMING_ARGS)
+}
+repair_timing_helper {*}$repair_args
 
 # only new and resized cells move in legalization
 set inserted {}

@@ -32,6 +32,14 @@ foreach pin $registers {
 }
 set target [expr { $total / [llength $registers] }]
 
+# an SRAM clock pin may be set this far ahead of the register mean, in ps,
+# so that its inputs meet the SRAM's long hold time without hold cells
+set lead 0.0
+if { [env_var_exists_and_non_empty SRAM_CLOCK_LEAD] } {
+  set lead $::env(SRAM_CLOCK_LEAD)
+}
+set sram_target [expr { $target - $lead }]
+
 set candidates {}
 set nets [list [list [$block findNet $::sram_clock_net] 0]]
 while { [llength $nets] > 0 } {
@@ -77,7 +85,7 @@ foreach name $::sram_clock_pins {
   set pin [get_pins $name]
   lassign [split $name /] inst_name
   set location [center [[$block findInst $inst_name] findITerm clk]]
-  set feed [feeding_net $candidates $location [expr { $target - 45.0 }]]
+  set feed [feeding_net $candidates $location [expr { $sram_target - 45.0 }]]
   connect_pin [lindex $feed 0] $pin
   set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
     -location [lmap value $location { expr { double($value) / $dbu } }] \
@@ -90,7 +98,7 @@ estimate_parasitics -placement
 
 foreach entry $feeds {
   lassign $entry name buffer feed location
-  set error [expr { [get_property [get_pins $name] arrival_max_rise] - $target }]
+  set error [expr { [get_property [get_pins $name] arrival_max_rise] - $sram_target }]
   set better [feeding_net $candidates $location [expr { [lindex $feed 2] - $error }]]
   if { [lindex $better 0] ne [lindex $feed 0] } {
     set input [get_pins [get_full_name $buffer]/A]
@@ -137,12 +145,21 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# scan chains again, from the tree as built
+if { [env_var_exists_and_non_empty SCAN_RESTITCH_TCL] } {
+  source $::env(SCAN_RESTITCH_TCL)
+}
+
 # timing repair once the tree is built
 # the constraints set port latencies from the mean clock arrival only once the
 # tree exists, so they are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(PORTIA_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+set repair_args {}
+if { [env_var_exists_and_non_empty REPAIR_TIMING_ARGS] } {
+  set repair_args $::env(REPAIR_TIMING_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose

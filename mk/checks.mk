@@ -62,6 +62,7 @@ POWER_LIBERTY := $(CHECK_LIBERTY) $(ASAP7_NLDM)/fakeram7_128x64.lib
 POWER_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
 IDLE_BENCH ?= tb/portia_blw_tb.sv
+IDLE_ARGS ?=
 
 .PHONY: idle-ratio
 
@@ -70,4 +71,4 @@ idle-ratio:
 		$(if $(SPEF),--spef $(SPEF)) --sdc constraints/func.sdc --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		--lef $(POWER_LEFS) --liberty $(CHECK_LIBERTY) --power-liberty $(POWER_LIBERTY) \
 		--models $(CHECK_MODELS) --bench $(IDLE_BENCH) --simulate "$(SIMULATE)" \
-		--limit 15 --threads $(CHECK_THREADS)
+		--limit 15 --threads $(CHECK_THREADS) $(IDLE_ARGS)

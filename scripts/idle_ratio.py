@@ -14,6 +14,8 @@ from netlist import Netlist, NetlistError, cell_models  # noqa: E402
 BENCH_TOP = "portia_blw_tb"
 SCOPE = "portia_blw_tb.dut"
 WINDOWS = (("load", "load_start_ns", "load_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
+INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+INSTANCE_PARTS = ("internal", "switching", "leakage", "total")
 
 
 def fail(message):
@@ -54,10 +56,13 @@ def window_power(args, name, saif):
     report = work / f"{name}.power.json"
     log = work / f"{name}.power.log"
     report.unlink(missing_ok=True)
+    instances = work / f"{name}.instances.tsv" if args.instances else None
+    if instances:
+        instances.unlink(missing_ok=True)
     environment = dict(os.environ, POWER_DEF=args.def_file, POWER_LEFS=" ".join(args.lef),
                        POWER_LIBERTY=" ".join(args.power_liberty), POWER_SDC=args.sdc, POWER_RC=args.rc,
                        POWER_SPEF=args.spef or "", POWER_SAIF=str(saif), POWER_SCOPE=SCOPE.replace(".", "/"),
-                       POWER_JSON=str(report))
+                       POWER_JSON=str(report), POWER_INSTANCES=str(instances or ""))
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                str(Path(__file__).resolve().parent / "window_power.tcl")]
     with open(log, "w") as handle:
@@ -86,7 +91,43 @@ def window_power(args, name, saif):
         macro = groups["Macro"]["total"]
     except KeyError:
         fail(f"{report} has no Total or Macro group")
+    if instances:
+        check_instances(name, instances, groups["Total"], text, log)
     return total, macro, coverage
+
+
+# the rows of the instance report must add up to the window's totals
+def check_instances(name, path, totals, text, log):
+    cells = re.search(r"^instances\s+(\d+)$", text, re.M)
+    if not cells or not path.is_file():
+        fail(f"the {name} window wrote no power per instance, see {log}")
+    sums = dict.fromkeys(INSTANCE_PARTS, 0.0)
+    rows = 0
+    with open(path) as handle:
+        if handle.readline().rstrip("\n").split("\t") != INSTANCE_COLUMNS:
+            fail(f"{path} does not start with the columns {' '.join(INSTANCE_COLUMNS)}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                values = [float(value) for value in fields[2:]]
+            except ValueError:
+                values = []
+            if len(fields) != len(INSTANCE_COLUMNS) or len(values) != len(INSTANCE_PARTS):
+                fail(f"{path} line {number} does not parse")
+            for part, value in zip(INSTANCE_PARTS, values):
+                sums[part] += value
+            rows += 1
+    if rows != int(cells.group(1)):
+        fail(f"{path} has {rows} instances, the design {cells.group(1)}")
+    # the timer adds up its group totals in single precision, which drifts from
+    # the instances' sum by about 1e-5 of the total, so 1e-4 is allowed
+    for part in INSTANCE_PARTS:
+        if abs(sums[part] - totals[part]) > 1e-4 * abs(totals["total"]) + 1e-12:
+            fail(f"{name} window: the instances' {part} power adds up to {sums[part]:.9e} W, "
+                 f"the window's total is {totals[part]:.9e} W")
+    worst = max(abs(sums[part] - totals[part]) for part in INSTANCE_PARTS)
+    print(f"{name} window: {rows} instances in {path}, their sums within {1e9 * worst:.3f} nW "
+          f"of the window's totals")
 
 
 def main():
@@ -105,10 +146,17 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--full-limit", type=float, metavar="MW", help="bound on the standard cells under full load")
+    parser.add_argument("--idle-limit", type=float, metavar="MW", help="bound on the standard cells when idle")
+    parser.add_argument("--instances", action="store_true",
+                        help="write each window's power per instance to WORK/WINDOW.instances.tsv")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    for limit in (args.full_limit, args.idle_limit):
+        if limit is not None and not limit > 0:
+            fail(f"a power bound of {limit} mW is not above zero")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     inputs = [args.netlist, args.def_file, args.sdc, args.rc, args.bench] + args.lef + args.power_liberty + args.models
@@ -169,7 +217,17 @@ def main():
     print(f"idle-ratio: {verdict} {ratio:.1f}% (limit {args.limit:g}%): standard cells idle "
           f"{1e3 * results['idle']:.4f} mW over full load {1e3 * results['load']:.4f} mW at SS 0.63 V 100 C, "
           f"{parasitics}, {args.netlist}")
-    if verdict != "PASS":
+    failed = verdict != "PASS"
+
+    for label, name, limit in (("full-power", "load", args.full_limit), ("idle-power", "idle", args.idle_limit)):
+        if limit is None:
+            continue
+        milliwatts = 1e3 * results[name]
+        bound = "PASS" if milliwatts <= limit else "FAIL"
+        failed = failed or bound != "PASS"
+        window = "under full load" if name == "load" else "idle"
+        print(f"{label}: {bound} standard cells {window} {milliwatts:.4f} mW (limit {limit:g} mW) at SS 0.63 V 100 C")
+    if failed:
         sys.exit(1)
 
 

@@ -1,0 +1,139 @@
+# Release 1.2: release 1.1's function in release 1.1's slot, laid out anew to
+# recover the area and power of its hold cells, clock tree and leakage. It
+# has a build folder of its own, so that releases 1.0 and 1.1 keep theirs.
+
+REL12_DIR := build/rel12
+REL12_FLOW := $(REL12_DIR)/flow
+REL12_RESULTS := $(REL12_FLOW)/results/asap7/portia_blw/base
+REL12_CONFIG := signoff/portia_blw_rel12.toml
+
+# hold margins of the three repairs, in ps, each from the comparison of that
+# stage's estimate at FF with sign-off's
+REL12_HOLD_MARGIN_CTS ?= 5
+REL12_HOLD_MARGIN_GRT ?= 8
+REL12_HOLD_MARGIN_ECO ?= 4
+
+# stages of release 1.2's own
+REL12_CTS_INPUTS ?= flow/scan_restitch.tcl
+REL12_RECOVER_SCRIPT ?=
+
+# the release 1.0 checks on the release 1.2 folder
+REL12_CHECK_VARS = VIEWS_DIR=$(REL12_DIR)/views STACK_DIR=$(REL12_DIR)/stack HANDOFF_DIR=$(REL12_DIR)/handoff \
+	HANDOFF_TRIAL_DIR=$(REL12_DIR)/handoff_trial CHECKS_DIR=$(REL12_DIR)/checks ECO1_VIEWS=1 REL12_VIEWS=1
+
+# hold cells by the stage that inserted them and by endpoint class, within
+# the release's bound of a quarter of release 1.1's 3,741
+REL12_HOLD_LIMIT ?= 935
+REL12_STAGES := 4_cts 5_1_grt 5_4_eco
+
+.PHONY: rel12-hold-cells rel12-area
+
+rel12-hold-cells: $(foreach stage,$(REL12_STAGES),$(REL12_RESULTS)/$(stage).cells.tsv)
+	@mkdir -p $(REL12_DIR)/checks
+	$(PYTHON) scripts/hold_cells.py --netlist $(REL12_RESULTS)/6_final.v --lef $(CHECK_LEFS) \
+		$(foreach stage,$(REL12_STAGES),--stage $(stage)=$(REL12_RESULTS)/$(stage).cells.tsv) --last-stage 5_5_recover \
+		--out $(REL12_DIR)/checks/hold_cells --limit $(REL12_HOLD_LIMIT)
+
+# standard-cell area by class and threshold voltage, against sign-off's figure
+rel12-area:
+	@mkdir -p $(REL12_DIR)/checks
+	$(PYTHON) scripts/area_classes.py --def $(REL12_RESULTS)/6_final.def --lef $(CHECK_LEFS) \
+		$(if $(wildcard build/signoff/rel12_full/report.json),--signoff build/signoff/rel12_full/report.json) \
+		--out $(REL12_DIR)/checks/area
+
+# release 1.1 as built, the baseline of release 1.2: hold cells by stage and
+# class, area by class, and workload power by class from its sign-off run
+REL12_BASELINE := $(REL12_DIR)/baseline
+RELEASED_STAGES := 4_cts 5_1_grt 5_3_fillcell 5_route
+
+.PHONY: rel12-baseline
+rel12-baseline: $(foreach stage,$(RELEASED_STAGES),$(RELEASED_RESULTS)/$(stage).cells.tsv)
+	@mkdir -p $(REL12_BASELINE)
+	$(PYTHON) scripts/hold_cells.py --netlist $(ECO1_NETLIST) --lef $(CHECK_LEFS) \
+		$(foreach stage,$(RELEASED_STAGES),--stage $(stage)=$(RELEASED_RESULTS)/$(stage).cells.tsv) --last-stage eco1 \
+		--out $(REL12_BASELINE)/hold_cells
+	$(PYTHON) scripts/area_classes.py --def $(ECO1_DEF) --lef $(CHECK_LEFS) --signoff build/signoff/eco1_full/report.json \
+		--out $(REL12_BASELINE)/area
+	$(PYTHON) scripts/power_classes.py build/signoff/eco1_full/power/instances.tsv --report build/signoff/eco1_full/report.json \
+		--out $(REL12_BASELINE)/power_tt
+
+# sign-off's early run on the release 1.2 placement
+.PHONY: rel12-early rel12-equivalence
+rel12-early: rel12-place
+	$(SIGNOFF) run $(REL12_CONFIG) --early $(REL12_RESULTS)/placed.def --out build/signoff/rel12_early -j $(THREADS)
+
+# equivalence of the release 1.2 placed netlist with the patched RTL
+rel12-equivalence: rel12-place
+	$(MAKE) --no-print-directory eqcheck-placed $(REL12_FLOW_VARS) SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_RTL="$(ECO1_RTL)" \
+		EQCHECK_DIR=$(REL12_DIR)/eqcheck
+
+# the own checks of release 1.1 on the release 1.2 database, with the
+# release's bounds on the standard cells' power at SS
+REL12_FULL_LIMIT ?= 19.1
+REL12_IDLE_LIMIT ?= 0.90
+REL12_NETLIST := $(REL12_RESULTS)/6_final.v
+REL12_DEF := $(REL12_RESULTS)/6_final.def
+REL12_RESULTS_FILES := $(foreach file,5_4_eco.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef 6_final.sdc,$(REL12_RESULTS)/$(file))
+REL12_FILES = NETLIST=$(REL12_NETLIST) DEF=$(REL12_DEF) IDLE_BENCH=$(ECO1_SRC)/tb/portia_blw_tb.sv \
+	IDLE_ARGS="--instances --full-limit $(REL12_FULL_LIMIT) --idle-limit $(REL12_IDLE_LIMIT)" \
+	XCHECK_RTL="$(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))" \
+	XCHECK_NETLISTS="synth=$(ECO1_DIR)/synth/portia_blw.v routed=$(REL12_NETLIST)"
+
+# every own check on the release 1.2 database; the flow's results are held
+# old with -o, so that no stage runs again
+REL12_OLD := $(foreach file,$(REL12_RESULTS_FILES),-o $(file))
+REL12_OWN := insertion-delay-routed check-liberty check-stack handoff handoff-trial
+REL12_CHECKS := slvt-share utilization idle-ratio xcheck
+REL12_CHAIN_SPREAD ?= 1
+
+.PHONY: rel12-checks rel12-scan-shift rel12-handoff rel12-layout-image
+
+rel12-scan-shift:
+	@$(PYTHON) scripts/scan_shift.py --netlist $(REL12_NETLIST) --work $(REL12_DIR)/checks/scan_shift \
+		--liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS) --harness tests/scan_shift_tb.sv \
+		--threads $(CHECK_THREADS) --max-spread $(REL12_CHAIN_SPREAD)
+
+rel12-checks:
+	@failed=""; \
+	for target in rel12-hold-cells rel12-scan-links rel12-scan-shift rel12-area; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(REL12_OWN); do \
+	  $(MAKE) --no-print-directory $$target $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD) || failed="$$failed $$target"; \
+	done; \
+	for target in $(REL12_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_FILES) $(REL12_OLD) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rel12-checks: failed:$$failed"; exit 1; fi; \
+	echo "rel12-checks: every check passed"
+
+# the hand-off of release 1.2, written beside those of releases 1.0 and 1.1 by make handoff
+ifndef REL12_VIEWS
+ifndef ECO1_VIEWS
+handoff: rel12-handoff
+endif
+endif
+rel12-handoff: rel12-final
+	$(MAKE) --no-print-directory handoff $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
+
+rel12-layout-image: rel12-final
+	$(MAKE) --no-print-directory layout-image $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
+
+# the chains as re-stitched after the tree, on the routed layout with its
+# parasitics at FF
+REL12_LINK_BOUND ?= 4
+REL12_LATE_LINKS ?= 600
+FAST_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) $(ASAP7_NLDM)/fakeram7_128x64.lib
+
+.PHONY: rel12-scan-links
+rel12-scan-links:
+	@mkdir -p $(REL12_DIR)/checks
+	$(PYTHON) scripts/check_scan_links.py --def $(REL12_DEF) --placed-def $(REL12_RESULTS)/placed.def \
+		--spef $(REL12_RESULTS)/6_final.spef --sdc constraints/func.sdc --lef $(POWER_LEFS) --liberty $(FAST_LIBERTY) \
+		--bound $(REL12_LINK_BOUND) --max-late $(REL12_LATE_LINKS) --report $(REL12_DIR)/checks/scan_links.rpt \
+		--log $(REL12_DIR)/checks/scan_links.log --threads $(CHECK_THREADS)
