@@ -1,0 +1,87 @@
+include = "signoff/portia_blw.limits.toml"
+design = "eco/design.json"
+
+[vars]
+layout = "build/rel12/flow/results/asap7/portia_blw/base"
+
+[files]
+synth = "build/eco1/synth/portia_blw.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# resets and crossings, as the specification's domain bridge and reset sections describe them
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_control.u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the compute reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_clock_control.u_mgmt_reset_sync.stage1"]
+modes = ["func"]
+reason = "the management reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_core_reset_sync.stage2"]
+to = ["u_domain_bridge.u_core_reset_sync.stage1"]
+reason = "the management side takes the compute reset as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_domain_bridge.request", "u_domain_bridge.link_ready", "u_domain_bridge.ack"]
+gated_by = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_mgmt_reset_sync.stage2"]
+reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers, each reset by the reset of its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_domain_bridge.transfer_cfg", "u_domain_bridge.transfer_index", "u_domain_bridge.transfer_op"]
+reason = "the transfer register holds still from the request toggle until the acknowledge returns, and the compute side loads from it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_domain_bridge.capture"]
+to = ["u_domain_bridge.status_data"]
+reason = "the capture register is loaded before the acknowledge toggles, and the management side takes it only once the acknowledge has passed its synchronizer"
+
+# release 1.2: release 1.1's function laid out anew in release 1.1's slot
+[frozen]
+start = "build/eco1/flow/results/asap7/portia_blw/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "a new placement and clock tree of the same netlist function, in the slot of release 1.1: its ports, pin shapes, pin order, outline and the upper grid that repeats between stacked copies stay"
+
+# the release's own targets
+[[goal]]
+figure = "cell_area_um2"
+max = 7570
+
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
