@@ -393,3 +393,383 @@ chains stay balanced. The released chains differ by one flop, and the bound
 for the ECO is that spread plus one for every seven new registers, rounded
 up, 4 flops. A new register is never the last of a chain, so no chain ends
 on a new register or on a synchronizer's first stage.
+
+Release 1.2 layout
+------------------
+
+Release 1.2 lays out release 1.1's netlist again, in release 1.1's slot, to
+recover the area and power that the hold cells, the clock tree and leakage
+take. The outline, every pin and its layer, the pin order and the M8 and M9
+grid stay exactly as in release 1.1, and the function and constraints do not
+change. The placement, clock tree, scan order and repairs are new. The flow
+of release 1.0 runs on the patched netlist in ``build/rel12``, with the
+settings of ``flow/config_rel12.mk`` and ``mk/rel12.mk``, and a stage of its
+own after the routed ECO swaps cells to a higher threshold voltage where the
+slack allows it.
+
+Baseline
+~~~~~~~~
+
+Release 1.1 as built by run r22 carries 3,741 hold cells, 306.3 um2 of its
+7,722.6 um2 of standard cells. ``make rel12-baseline`` traces each to the
+endpoints it serves and to the stage that inserted it (the first stage
+database that holds its name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class (r22)
+     - Tree stage
+     - Global route
+     - Routed ECO (1.0)
+     - 1.1 ECO
+     - Total
+   * - scan link, both flops on one leaf net
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - scan link within a clock branch
+     - 100
+     - 27
+     - 72
+     - 0
+     - 199
+   * - scan link across branches
+     - 784
+     - 318
+     - 792
+     - 2
+     - 1,896
+   * - scan link from ``scan_in``
+     - 14
+     - 6
+     - 1
+     - 0
+     - 21
+   * - SRAM input (``wd_in``, ``addr_in``, ``ce_in``, ``we_in``)
+     - 1,193
+     - 283
+     - 5
+     - 0
+     - 1,481
+   * - register to register
+     - 0
+     - 48
+     - 4
+     - 0
+     - 52
+   * - port
+     - 31
+     - 49
+     - 12
+     - 0
+     - 92
+   * - total
+     - 2,122
+     - 731
+     - 886
+     - 2
+     - 3,741
+
+A branch is the part of the tree below one clock gate, or the ungated part.
+Scan links take 2,116 cells and the SRAM inputs 1,481, of which 1,379 sit on
+the 512 write-data pins. No cell serves a link between flops of one leaf net.
+Routing and fill insert none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (r22)
+     - Cells
+     - Area (um2)
+     - Threshold voltage
+   * - registers
+     - 7,610
+     - 2,774.7
+     - LVT
+   * - clock-tree buffers and gates
+     - 878
+     - 215.9
+     - SLVT
+   * - hold cells
+     - 3,741
+     - 306.3
+     - RVT
+   * - other repair buffers
+     - 2,280
+     - 165.5
+     - 312 LVT, 1,199 RVT, 769 SLVT
+   * - logic
+     - 38,066
+     - 4,260.2
+     - 12,953 LVT, 22,305 RVT, 2,808 SLVT
+   * - total
+     - 52,575
+     - 7,722.6
+     - 39.7% LVT, 51.8% RVT, 8.5% SLVT
+
+Sign-off's workload power of r22 at TT is 48.06 mW, of which 30.88 mW are
+the SRAMs (their Liberty power and 1.5 mW each) and 17.18 mW the standard
+cells. The idle-ratio check measures the standard cells at SS, 20.10 mW
+under full load and 1.22 mW idle. In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (r22)
+     - TT internal
+     - TT switching
+     - TT leakage
+     - SS full load
+     - SS idle (leakage)
+   * - registers
+     - 5.818
+     - 0.565
+     - 0.021
+     - 7.480
+     - 0.247 (0.196)
+   * - clock tree
+     - 2.001
+     - 2.034
+     - 0.036
+     - 4.760
+     - 0.444 (0.312)
+   * - hold cells
+     - 0.168
+     - 0.076
+     - 0.001
+     - 0.254
+     - 0.011 (0.007)
+   * - other repair buffers
+     - 0.101
+     - 0.669
+     - 0.010
+     - 0.907
+     - 0.088 (0.080)
+   * - logic
+     - 2.759
+     - 2.883
+     - 0.039
+     - 6.702
+     - 0.432 (0.424)
+   * - SLVT cells
+     - 2.205
+     - 2.705
+     - 0.071
+     - 6.006
+     - 0.720 (0.588)
+   * - LVT cells
+     - 7.005
+     - 1.874
+     - 0.033
+     - 10.522
+     - 0.429 (0.378)
+   * - RVT cells
+     - 1.637
+     - 1.648
+     - 0.003
+     - 3.575
+     - 0.072 (0.052)
+
+Idle power at SS is 83% leakage, and the SLVT cells give 59% of it. At TT
+the hold cells take only 0.24 mW, because most of them sit on scan links,
+which toggle with their flop's data, and leakage is 0.11 mW in all. The TT
+power is internal and switching power of registers, clock tree and logic.
+
+Hold estimates of the repair stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage that repairs hold judges slack with its own parasitics: the tree
+stage with the placement estimate, the global-route stage with the global
+routes, the routed ECO with its own extraction. ``scripts/hold_agreement.tcl``
+times r22's final database at FF in the functional mode with each of the
+three and compares every endpoint that has less than 20 ps of hold slack at
+sign-off (3,733 endpoints). A positive difference means the stage saw more
+slack than sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate (r22, FF)
+     - Mean
+     - Standard deviation
+     - 99th percentile
+     - Largest optimistic difference
+     - Stage margin
+   * - placement (tree stage)
+     - +0.57 ps
+     - 1.19 ps
+     - +4.72 ps
+     - +24.19 ps, at ``u_far_tail.tap_data[97]`` from ``scan_in[2]``; +11.76 ps on register paths
+     - 5 ps
+   * - global routes
+     - +0.34 ps
+     - 0.84 ps
+     - +3.03 ps
+     - +7.95 ps, same endpoint
+     - 8 ps
+   * - extraction (routed ECO)
+     - +0.37 ps
+     - 0.26 ps
+     - +1.15 ps
+     - +3.19 ps, at ``u_far_tail.u_sram3.u_macro/wd_in[7]``
+     - 4 ps
+
+The routed ECO is the last repair, so its margin is its largest optimistic
+difference rounded up, and an endpoint that meets 4 ps there meets zero at
+sign-off. The global-route stage takes its own largest difference, 8 ps.
+The tree stage takes its 99th percentile: an endpoint that meets 5 ps after
+the tree meets zero at sign-off in 99 cases of 100, and the two later stages,
+each with a margin above its own largest difference, repair the rest with
+fewer cells than a 25 ps margin on every endpoint after the tree would add.
+The largest placement difference is one input port's wire, which the
+placement estimate overrates. Release 1.0 used 10 ps at every stage. In
+every stage the repair now inserts cells only at endpoints that miss the
+margin, where by default it also pads endpoints that meet it.
+
+With sign-off's own parasitics the router's timer agrees with sign-off
+within 0.5 ps at every endpoint (mean 0.00 ps), so the differences above
+come from the parasitic estimates alone. The router's extraction gives 11%
+more wire capacitance than sign-off's.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM view asks 50 ps of hold on every input, and the hold uncertainty
+adds 8 ps. A write-data pin is driven from a register's inverted output
+through an inverter, about 36 to 43 ps after that register's clock at FF. In
+r22 the SRAM clock pins arrived with the registers (19 to 41 ps after their
+mean at SS in run r13), so each input missed by 15 to 25 ps and took two or
+three hold cells. In release 1.2 each SRAM's clock buffer is fed from the
+tree net whose arrival is ``SRAM_CLOCK_LEAD`` (80 ps at SS) ahead of the
+register mean, traded against the wire to it at 0.5 ps a micron, as the
+release 1.0 hook already chose its nets. The tree's delays at FF are about
+half those at SS, so a lead of 60 ps at SS gives about 30 ps at FF, which
+covers the 15 to 25 ps and the spread of the launching registers.
+
+The lead costs the write side its own size in setup and gives the read side
+as much. At SS in r22 the write side had 492 ps of setup slack at worst
+(``addr_in``) and no endpoint's worst path started at an SRAM output, so
+neither side binds. Paths from the SRAM outputs lose the lead in hold at
+FF, where they had 185.7 ps at worst in r22. The SRAM pins arrive before
+the registers, so the insertion bound is set by the registers.
+
+The clock-tree trial r24 placed and routed the patched netlist with the
+settings above but the scan re-stitch and the new margins. Its SRAM clock
+pins arrive 194.4 to 198.6 ps after the clock pin at SS, against a register
+mean of 254.8 ps, a lead of 56 to 60 ps. Six hold cells remain on the SRAM
+inputs (r22: 1,481). At sign-off's FF the worst SRAM input hold slack is
+23.3 ps (``wd_in``) and 41.2 ps (``addr_in``), the write side keeps 389.6 ps
+of setup slack at SS (``we_in``), and paths from the SRAM outputs keep 133.3
+ps of hold slack at FF. The largest insertion delay is 287.4 ps at SS, at a
+register.
+
+Clock tree
+~~~~~~~~~~
+
+Of r22's 536 clock-tree buffers, 401 were BUFx12f, the root buffer that the
+tree builder puts on every clock net, the nets of the 339 clock gates among
+them. They took 2.5 of the 4.1 mW of clock power at TT. Release 1.2 gives
+the builder BUFx4 as root buffer and keeps BUFx4, BUFx8 and BUFx12f for the
+levels it adds. In r24 the tree has 109 BUFx12f, 57 BUFx8 and 604 BUFx4, its
+power at TT falls from 4.07 to 3.94 mW, and the register mean moves from
+204 to 255 ps at SS. A first trial with BUFx4 and BUFx8 alone (r23) placed
+the register mean at 244 ps but reached 323.6 ps of insertion, too close to
+the bound. Run r25 grouped up to 30 sinks a leaf within 50 um instead of 20
+within 40 um: the clock power stayed at 3.94 mW and the tree stage inserted
+1,282 hold cells against r24's 939, so the clusters stay as in release 1.0.
+
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement as in release
+1.0, and the floorplan check in CI reads that stitch. Once the tree is built,
+``flow/scan_restitch.tcl`` orders each chain again from the tree as built.
+Each chain keeps its flops, so the seven compute chains keep their lengths,
+which differ by at most one flop, and no chain crosses domains. Every
+synchronizer's first stage stays followed by its own second stage, as the
+placed stitch left it. Within a chain the flops are grouped by leaf clock
+net and ordered by location inside a group, and the groups are chained by
+distance among those whose capture clock arrives at most
+``SCAN_LINK_BOUND_PS`` after the launch clock at FF. The arrival difference
+is the one that hold sees: the capture clock's late arrival less the launch
+clock's early arrival, less the pessimism of their common part of the tree.
+A link that no group within the bound can take is a crossing beyond it,
+and each one is counted.
+
+The bound is 4 ps. On release 1.0's placement, every link between flops of
+one leaf net had at least 14.5 ps of hold slack before repair, and 4 ps is
+the largest whole bound at which no placed link within it had less than the
+10 ps repair margin of release 1.0. Bounds from 3 to 8 ps changed the hold
+cells of the tree stage by less than 2%. Links that placement repair had
+buffered, and links whose launching flop has less than 30 ps of setup slack,
+stay as placed, and a link may reach further from a flop with more setup
+slack, up to 40 um, because a long new link on a critical flop's output cost
+55 ps of setup in a first trial.
+
+In r26 the re-stitched chains have 6,752 links on a shared leaf net, 295
+crossings within the bound and 555 beyond it, and 17,500 um of link wire.
+``scripts/check_scan_links.tcl`` checks the final chains on the routed
+layout with its parasitics at FF: lengths, spread, domains, first stages
+and the crossings, which it counts and bounds at 600.
+
+Leakage by slack
+~~~~~~~~~~~~~~~~
+
+After the routed ECO, on extracted parasitics, ``flow/recover_power.tcl``
+moves cells with setup slack to spare to a higher threshold voltage (SLVT to
+LVT to RVT) of the same footprint, so no cell moves and no wire changes. A
+swap stays only where every path through the cell keeps at least 20 ps of
+setup slack at SS in both modes and hold stays met at FF. Clock-tree cells,
+clock gates and the root gate's enable path keep their threshold voltage,
+because the insertion bound rests on them. Every swap is listed in
+``reports/5_5_recover.rpt`` with its slack before and after.
+
+Savings and goals
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Hold cells
+     - Area
+     - TT power
+     - SS idle
+   * - SRAM clock lead
+     - about -1,480
+     - about -120 um2
+     - -0.10 mW
+     - small
+   * - scan chains after the tree
+     - about -2,000
+     - about -160 um2
+     - -0.10 mW
+     - small
+   * - hold margins per stage, missed endpoints only
+     - the rest of the padding
+     - 
+     - 
+     - 
+   * - clock-tree root buffers
+     - 
+     - about -20 um2
+     - -0.13 mW (r24)
+     - none (r24: 1.21 mW)
+   * - threshold voltage by slack
+     - 
+     - none
+     - about -0.2 mW
+     - about -0.35 mW
+
+The hold-cell bound of 935 and the area goal of 7,570 um2 follow from the
+first three rows. The power goal of 47.0 mW at TT is 1.06 mW below release
+1.1, and the estimate gives about 0.5 mW: the hold cells take only 0.24 mW,
+the clock tree's power is mostly its nets' switching into 7,610 flop clock
+pins, and at TT leakage is 0.11 mW. The estimate therefore says that the
+power goal will be missed by about 0.5 mW. It is tried all the same. Idle
+power at SS is mostly leakage, so the idle bound of 0.90 mW rests on the
+threshold-voltage swap, and the full-load bound of 19.1 mW on the swap and
+the hold cells.
