@@ -187,6 +187,11 @@ $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def $(call content,flow/routed_
 	$(ORFS_RUN) flow-image IMAGE_SCRIPT=$(CURDIR)/flow/routed_image.tcl \
 		FINAL_DEF=$(abspath $(FLOW_RESULTS)/6_final.def) IMAGE=$(abspath $@)
 
+# a script of one's own on the flow's databases, in the flow's environment
+.PHONY: flow-script
+flow-script:
+	$(ORFS_RUN) flow-run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG=$(RUN_LOG)
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 

@@ -26,3 +26,21 @@ rel12-%: $(ECO1_SYNTH_DIR)/synthesized
 	LIST_CELLS_DB=$< LIST_CELLS_OUT=$@.new laypnr -no_init -exit scripts/list_cells.tcl > $@.log 2>&1 \
 		|| { tail -5 $@.log; exit 1; }
 	mv $@.new $@
+
+# each repair stage's hold estimate at FF against sign-off's, endpoint by
+# endpoint: on release 1.1 as built, and on release 1.2 once signed off
+HOLD_ESTIMATES := placement global_route extraction
+define hold_agreement
+	@mkdir -p $(3)
+	for estimate in $(HOLD_ESTIMATES); do \
+	  $(MAKE) --no-print-directory flow-script FLOW_WORK=$(1) SCRIPT=scripts/hold_agreement.tcl RUN_LOG=hold_$$estimate \
+	    HOLD_ESTIMATE=$$estimate HOLD_SIGNOFF=$(abspath $(2))/timing/func/FF/sta.tsv HOLD_OUT=$(abspath $(3)) || exit 1; \
+	done
+endef
+
+.PHONY: rel12-baseline-agreement rel12-hold-agreement
+rel12-baseline-agreement:
+	$(call hold_agreement,$(ECO1_FLOW),build/signoff/eco1_full,$(REL12_BASELINE)/hold_agreement)
+
+rel12-hold-agreement:
+	$(call hold_agreement,$(REL12_FLOW),build/signoff/rel12_full,$(REL12_DIR)/checks/hold_agreement)
