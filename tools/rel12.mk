@@ -18,8 +18,11 @@ REL12_FLOW_VARS = FLOW_WORK=$(REL12_FLOW) FLOW_CONFIG=flow/config_rel12.mk FLOW_
 
 # any layout target or check of the flow on the release 1.2 folder, such as
 # rel12-place, rel12-final or rel12-insertion-delay-routed
-rel12-%: $(ECO1_SYNTH_DIR)/synthesized
-	$(MAKE) --no-print-directory $* $(REL12_FLOW_VARS) $(REL12_CHECK_VARS)
+rel12-%:
+	$(MAKE) --no-print-directory $* $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_FILES)
+
+# the layout stages start from the patched netlist
+rel12-place rel12-cts rel12-grt rel12-route rel12-eco rel12-final: $(ECO1_SYNTH_DIR)/synthesized
 
 # the cells of a layout database, which only the router reads
 %.cells.tsv: %.odb $(call content,scripts/list_cells.tcl)
