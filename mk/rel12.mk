@@ -11,7 +11,7 @@ REL12_CONFIG := signoff/portia_blw_rel12.toml
 # stage's estimate at FF with sign-off's
 REL12_HOLD_MARGIN_CTS ?= 5
 REL12_HOLD_MARGIN_GRT ?= 8
-REL12_HOLD_MARGIN_ECO ?= 4
+REL12_HOLD_MARGIN_ECO ?= 8
 
 # stages of release 1.2's own
 REL12_CTS_INPUTS ?= flow/scan_restitch.tcl
@@ -55,7 +55,12 @@ rel12-baseline: $(foreach stage,$(RELEASED_STAGES),$(RELEASED_RESULTS)/$(stage).
 	$(PYTHON) scripts/area_classes.py --def $(ECO1_DEF) --lef $(CHECK_LEFS) --signoff build/signoff/eco1_full/report.json \
 		--out $(REL12_BASELINE)/area
 	$(PYTHON) scripts/power_classes.py build/signoff/eco1_full/power/instances.tsv --report build/signoff/eco1_full/report.json \
-		--out $(REL12_BASELINE)/power_tt
+		--tsv $(REL12_BASELINE)/power_tt.tsv --title "workload at TT, release 1.1" > $(REL12_BASELINE)/power_tt.txt
+	$(MAKE) --no-print-directory idle-ratio $(ECO1_CHECK_VARS) $(ECO1_CHECK_FILES) CHECKS_DIR=$(REL12_BASELINE)/checks IDLE_ARGS=--instances
+	for window in load idle; do \
+	  $(PYTHON) scripts/power_classes.py $(REL12_BASELINE)/checks/idle_ratio/$$window.instances.tsv \
+	    --tsv $(REL12_BASELINE)/power_ss_$$window.tsv --title "$$window window at SS, release 1.1" > $(REL12_BASELINE)/power_ss_$$window.txt || exit 1; \
+	done
 
 # sign-off's early run on the release 1.2 placement
 .PHONY: rel12-early rel12-equivalence

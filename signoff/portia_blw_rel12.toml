@@ -25,7 +25,7 @@ model = ["sim/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again from the clock tree as built"
 
 # resets and crossings, as the specification's domain bridge and reset sections describe them
 
@@ -85,3 +85,36 @@ max = 47.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
+
+# faults for the checks of release 1.2, each planted in the run's copy of the project and its build
+
+[[fault]]
+name = "rel12_pin_moved"
+build = "python3 tests/faults/rel12_pin_moved.py"
+fails = "frozen"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "rel12_extra_hold_cells"
+build = "python3 tests/faults/extra_hold_cells.py build/rel12/flow/results/asap7/portia_blw/base/6_final.v"
+command = "make rel12-hold-cells $(for stage in 4_cts 5_1_grt 5_4_eco; do echo -o build/rel12/flow/results/asap7/portia_blw/base/$stage.cells.tsv; done)"
+says = "hold-cells: FAIL"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.v", "build/rel12/flow/results/asap7/portia_blw/base/4_cts.cells.tsv", "build/rel12/flow/results/asap7/portia_blw/base/5_1_grt.cells.tsv", "build/rel12/flow/results/asap7/portia_blw/base/5_4_eco.cells.tsv"]
+release = true
+
+[[fault]]
+name = "rel12_chain_longer"
+build = "python3 tests/faults/scan_chain_longer.py build/rel12/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make rel12-scan-links REL12_LATE_LINKS=100000"
+says = "the compute chains differ by"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.def", "build/rel12/flow/results/asap7/portia_blw/base/placed.def", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "rel12_leaky_cells"
+build = "python3 tests/faults/leaky_cells.py build/rel12/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make rel12-idle-ratio -o build/rel12/flow/results/asap7/portia_blw/base/6_final.def -o build/rel12/flow/results/asap7/portia_blw/base/6_final.v"
+says = "idle-power: FAIL"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.v", "build/rel12/flow/results/asap7/portia_blw/base/6_final.def", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true

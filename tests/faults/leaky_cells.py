@@ -1,8 +1,9 @@
 import re
+import sys
 
 from built_file import read, replace
 
-path = "build/flow/results/asap7/portia_blw/base/6_final.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/asap7/portia_blw/base/6_final.def"
 text = read(path)
 start = text.index("\nCOMPONENTS ")
 end = text.index("\nEND COMPONENTS", start)
