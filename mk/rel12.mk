@@ -100,7 +100,7 @@ rel12-scan-shift:
 
 rel12-checks:
 	@failed=""; \
-	for target in rel12-hold-cells rel12-scan-links rel12-scan-shift rel12-area; do \
+	for target in rel12-hold-cells rel12-scan-links rel12-scan-shift rel12-area rel12-sram-lead; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in $(REL12_OWN); do \
@@ -142,3 +142,15 @@ rel12-scan-links:
 		--spef $(REL12_RESULTS)/6_final.spef --sdc constraints/func.sdc --lef $(POWER_LEFS) --liberty $(FAST_LIBERTY) \
 		--bound $(REL12_LINK_BOUND) --max-late $(REL12_LATE_LINKS) --report $(REL12_DIR)/checks/scan_links.rpt \
 		--log $(REL12_DIR)/checks/scan_links.log --threads $(CHECK_THREADS)
+
+# the SRAM clock pins ahead of the register mean at SS, as the routed
+# insertion check measures them; below 40 ps the SRAM inputs need hold cells
+# again at FF, and above 100 ps the paths from the SRAM outputs come near
+# their hold at FF
+REL12_SRAM_LEAD_MIN ?= 40
+REL12_SRAM_LEAD_MAX ?= 100
+
+.PHONY: rel12-sram-lead
+rel12-sram-lead: rel12-insertion-delay-routed
+	$(PYTHON) scripts/sram_lead.py --log $(REL12_FLOW)/checks/insertion_final.log \
+		--min-lead $(REL12_SRAM_LEAD_MIN) --max-lead $(REL12_SRAM_LEAD_MAX)

@@ -118,3 +118,11 @@ command = "make rel12-idle-ratio -o build/rel12/flow/results/asap7/portia_blw/ba
 says = "idle-power: FAIL"
 needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.v", "build/rel12/flow/results/asap7/portia_blw/base/6_final.def", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
 release = true
+
+[[fault]]
+name = "rel12_sram_clock_late"
+build = "make -f Makefile -f tests/faults/layout.mk fault-database FLOW_WORK=build/rel12/flow FAULT_SCRIPT=tests/faults/sram_clock_late.tcl"
+command = "rm -f build/rel12/flow/checks/insertion_final.log && make rel12-sram-lead -o build/rel12/flow/results/asap7/portia_blw/base/6_final.def"
+says = "sram-lead: FAIL"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.odb", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
