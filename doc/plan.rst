@@ -615,12 +615,14 @@ slack than sign-off does:
      - 0.26 ps
      - +1.15 ps
      - +3.19 ps, at ``u_far_tail.u_sram3.u_macro/wd_in[7]``
-     - 4 ps
+     - 8 ps
 
-The routed ECO is the last repair, so its margin is its largest optimistic
-difference rounded up, and an endpoint that meets 4 ps there meets zero at
-sign-off. The global-route stage takes its own largest difference, 8 ps.
-The tree stage takes its 99th percentile: an endpoint that meets 5 ps after
+The routed ECO is the last repair. It times the nets it leaves alone on its
+own extraction, whose largest optimistic difference is 3.19 ps, but the nets
+that its repair changes on global routes, whose largest difference is 7.95
+ps, so its margin is 8 ps, and an endpoint that meets 8 ps there meets zero
+at sign-off whichever way its nets were timed. The global-route stage takes
+its own largest difference, 8 ps. The tree stage takes its 99th percentile: an endpoint that meets 5 ps after
 the tree meets zero at sign-off in 99 cases of 100, and the two later stages,
 each with a margin above its own largest difference, repair the rest with
 fewer cells than a 25 ps margin on every endpoint after the tree would add.
@@ -645,41 +647,58 @@ mean at SS in run r13), so each input missed by 15 to 25 ps and took two or
 three hold cells. In release 1.2 each SRAM's clock buffer is fed from the
 tree net whose arrival is ``SRAM_CLOCK_LEAD`` (80 ps at SS) ahead of the
 register mean, traded against the wire to it at 0.5 ps a micron, as the
-release 1.0 hook already chose its nets. The tree's delays at FF are about
-half those at SS, so a lead of 60 ps at SS gives about 30 ps at FF, which
-covers the 15 to 25 ps and the spread of the launching registers.
+release 1.0 hook already chose its nets. The tree's delays at FF are 0.63
+times those at SS (register mean 163.3 against 257.8 ps in r26), so a lead
+of 55 ps at SS gives about 35 ps at FF, which covers the 15 to 25 ps and the
+spread of the launching registers. The lead that the wire cost allows is
+below the setting: 55.5 to 60.0 ps at SS in r28.
 
-The lead costs the write side its own size in setup and gives the read side
-as much. At SS in r22 the write side had 492 ps of setup slack at worst
-(``addr_in``) and no endpoint's worst path started at an SRAM output, so
-neither side binds. Paths from the SRAM outputs lose the lead in hold at
-FF, where they had 185.7 ps at worst in r22. The SRAM pins arrive before
-the registers, so the insertion bound is set by the registers.
+The lead costs the write side setup and gives the read side as much. At SS
+in r22 the write side had 492 ps of setup slack at worst (``addr_in``), and
+no endpoint's worst path started at an SRAM output. In r24, with a lead of
+56 to 60 ps, the write side keeps 389.6 ps at worst (``we_in``, 122 ps less
+than in r22, because its driver moved in the new placement as well), and
+``addr_in`` 496.4 ps. Paths from the SRAM outputs lose the lead in hold at
+FF, where they had 185.7 ps at worst in r22 and keep 133.3 ps in r24. The
+SRAM pins arrive before the registers, so the insertion bound is set by the
+registers. ``make rel12-sram-lead`` holds the lead at SS, as the routed
+insertion check measures it, between 40 ps, below which the inputs need
+hold cells again, and 100 ps, at which the paths from the SRAM outputs would
+keep about 110 ps of hold at FF.
 
 The clock-tree trial r24 placed and routed the patched netlist with the
-settings above but the scan re-stitch and the new margins. Its SRAM clock
-pins arrive 194.4 to 198.6 ps after the clock pin at SS, against a register
-mean of 254.8 ps, a lead of 56 to 60 ps. Six hold cells remain on the SRAM
-inputs (r22: 1,481). At sign-off's FF the worst SRAM input hold slack is
-23.3 ps (``wd_in``) and 41.2 ps (``addr_in``), the write side keeps 389.6 ps
-of setup slack at SS (``we_in``), and paths from the SRAM outputs keep 133.3
-ps of hold slack at FF. The largest insertion delay is 287.4 ps at SS, at a
-register.
+lead and the clock tree below, without the scan re-stitch. Six hold cells
+remain on the SRAM inputs (r22: 1,481). At sign-off's FF the worst SRAM
+input hold slack is 23.3 ps (``wd_in``) and 41.2 ps (``addr_in``).
 
 Clock tree
 ~~~~~~~~~~
 
-Of r22's 536 clock-tree buffers, 401 were BUFx12f, the root buffer that the
-tree builder puts on every clock net, the nets of the 339 clock gates among
-them. They took 2.5 of the 4.1 mW of clock power at TT. Release 1.2 gives
-the builder BUFx4 as root buffer and keeps BUFx4, BUFx8 and BUFx12f for the
-levels it adds. In r24 the tree has 109 BUFx12f, 57 BUFx8 and 604 BUFx4, its
-power at TT falls from 4.07 to 3.94 mW, and the register mean moves from
-204 to 255 ps at SS. A first trial with BUFx4 and BUFx8 alone (r23) placed
-the register mean at 244 ps but reached 323.6 ps of insertion, too close to
-the bound. Run r25 grouped up to 30 sinks a leaf within 50 um instead of 20
-within 40 um: the clock power stayed at 3.94 mW and the tree stage inserted
-1,282 hold cells against r24's 939, so the clusters stay as in release 1.0.
+The SRAM clock lead needs tree nets with an early arrival near the SRAM
+rows. With release 1.0's tree settings (r27) the nets near the rows arrive
+late, the hook found no net ahead of the mean within reach, and the SRAM
+clock pins arrived 34 to 42 ps after the register mean. The paths from the
+SRAM outputs into the multiply-accumulate lanes then missed setup by 15 ps
+after the tree, and the tree stage's repair resized 9,589 cells and inserted
+515 hold cells, most of them on the SRAM inputs. Release 1.2 therefore gives
+the tree builder BUFx4 as the root buffer of every clock net, the nets of
+the 339 clock gates among them, and keeps BUFx4, BUFx8 and BUFx12f for the
+levels it adds. Of r22's 536 tree buffers 401 were BUFx12f, which took 2.5
+of the 4.1 mW of clock power at TT. In r24 the tree has 109 BUFx12f, 57
+BUFx8 and 604 BUFx4, its power at TT falls from 4.07 to 3.94 mW, and the SRAM
+pins lead the mean by 56 to 60 ps.
+
+The new tree is deeper: the register mean moves from 204.4 ps in r22 to
+256.6 ps at SS in r28 (133.4 to 163.3 ps at FF between r22 and r26), and the
+largest insertion delay from 218.8 to 289.0 ps, within the 350 ps bound.
+The registers ahead of the root gate stay within 4 ps of the mean. The
+macro's timing views carry the new latency, so a chip that balanced its
+tree for release 1.1 must balance it again from release 1.2's views, as the
+integration notes say. A first trial with BUFx4 and BUFx8 alone (r23)
+reached 323.6 ps of insertion, too close to the bound. Run r25 grouped up to
+30 sinks a leaf within 50 um instead of 20 within 40 um: the clock power
+stayed at 3.94 mW and the tree stage inserted 1,282 hold cells against
+r24's 939, so the clusters stay as in release 1.0.
 
 Scan chains after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,9 +720,10 @@ and each one is counted.
 
 The bound is 4 ps. On release 1.0's placement, every link between flops of
 one leaf net had at least 14.5 ps of hold slack before repair, and 4 ps is
-the largest whole bound at which no placed link within it had less than the
-10 ps repair margin of release 1.0. Bounds from 3 to 8 ps changed the hold
-cells of the tree stage by less than 2%. Links that placement repair had
+the largest whole bound at which no placed link within it had less than 10
+ps, so no link within the bound needs a cell at the tree stage's 5 ps margin
+either. Bounds from 3 to 8 ps changed the hold cells of the tree stage by
+less than 2%. Links that placement repair had
 buffered, and links whose launching flop has less than 30 ps of setup slack,
 stay as placed, and a link may reach further from a flop with more setup
 slack, up to 40 um, because a long new link on a critical flop's output cost
@@ -713,7 +733,9 @@ In r26 the re-stitched chains have 6,752 links on a shared leaf net, 295
 crossings within the bound and 555 beyond it, and 17,500 um of link wire.
 ``scripts/check_scan_links.tcl`` checks the final chains on the routed
 layout with its parasitics at FF: lengths, spread, domains, first stages
-and the crossings, which it counts and bounds at 600.
+and the crossings. It counts the crossings beyond the bound and fails above
+600, r26's 555 rounded up to the next hundred, so that a change of the
+re-stitch or of the tree that leaves more links beyond the bound is seen.
 
 Leakage by slack
 ~~~~~~~~~~~~~~~~

@@ -18,6 +18,14 @@ export SRAM_CLOCK_LEAD = 80
 # the launch clock at FF
 export SCAN_RESTITCH_TCL = $(LAYOUT_DIR)scan_restitch.tcl
 export SCAN_LINK_BOUND_PS = 4
+# percent of the slew limit kept in hand on the scan enable tree
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)repair_args.tcl
+
+# threshold voltage by slack after the routed ECO
+# a swap keeps every wire, so hold is judged on the stage's own extraction,
+# whose largest optimistic difference from sign-off is 3.19 ps
+export RECOVER_SETUP_FLOOR_PS = 20
+export RECOVER_HOLD_FLOOR_PS = 4

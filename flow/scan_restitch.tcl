@@ -771,3 +771,33 @@ if { $cells_after > $cells_before } {
   error "rewiring the chains added [expr { $cells_after - $cells_before }] cells"
 }
 puts "flow: scan chains rewired, $removed repeaters removed, $cells_before cells before and $cells_after after"
+
+# scan enable tree
+# both modes hold scan_en constant, so the timer gives its tree no slews and
+# repair leaves it as placement built it; its slews are repaired here with
+# the constant lifted, against the placement's wire estimate with a margin
+# for the routed wires, and its cells are then kept from later resizing,
+# which would see no slew on it either
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
+
+set tree {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while { [llength $nets] > 0 } {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $inst ni $tree } {
+        lappend tree $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+foreach inst $tree {
+  $inst setDoNotTouch 1
+}
+puts "flow: scan enable tree of [llength $tree] buffers and inverters repaired for slew and held"

@@ -15,7 +15,7 @@ REL12_HOLD_MARGIN_ECO ?= 8
 
 # stages of release 1.2's own
 REL12_CTS_INPUTS ?= flow/scan_restitch.tcl
-REL12_RECOVER_SCRIPT ?=
+REL12_RECOVER_SCRIPT ?= flow/recover_power.tcl
 
 # the release 1.0 checks on the release 1.2 folder
 REL12_CHECK_VARS = VIEWS_DIR=$(REL12_DIR)/views STACK_DIR=$(REL12_DIR)/stack HANDOFF_DIR=$(REL12_DIR)/handoff \
