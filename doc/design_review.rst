@@ -184,3 +184,113 @@ each is fixed as stated. Runs named rNN are recorded in ``runs/``.
      - minor
      - All eight 1.0 scenarios run again with the patched model, and the packets run reads and writes 0x16 and reads 0x17.
      - the ECO bench's nine runs
+
+Review of the release 1.2 request
+---------------------------------
+
+The request for release 1.2 was read against the requirements, the records
+of release 1.1, the SRAM's timing view and the sign-off tool's rules for a
+frozen database, goals and the list of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The frozen table's start is release 1.1's final database, which a build of release 1.2 alone never makes, so the frozen check cannot run in a clean build.
+     - serious
+     - ``make signoff`` builds release 1.0, the 1.1 ECO and release 1.2 in turn.
+     - the release run from an empty build folder; the fault ``rel12_pin_moved`` moves ``pkt_in_data[5]`` one M5 track and fails ``frozen``
+   * - P2
+     - The SRAM inputs need about 58 ps of hold at FF against a clock-to-output of 36 to 43 ps with a late SRAM clock, so hundreds of hold cells sit on the 512 write-data pins, which re-stitching does not touch.
+     - serious
+     - All 3,741 cells traced by stage and class before the first layout; the SRAM clock buffers fed from an earlier tree net.
+     - the breakdown in the plan; trial r24 (6 hold cells on SRAM inputs, FF hold at the SRAM pins 23.3 ps at worst)
+   * - P3
+     - A goal on the list of open items makes the run SIGNOFF OPEN, and ``--release`` allows nothing open.
+     - serious
+     - A goal missed after three attempts stays listed with its best figure, release 1.2 is handed off with SIGNOFF OPEN, and ``--release`` is not claimed.
+     - the release record
+   * - P4
+     - A stitch made only after the tree leaves the placed database with open scan inputs, and the floorplan check in CI fails; a check of the placed stitch alone never judges the final chains.
+     - serious
+     - The stitch by location stays at placement, and the re-stitch after the tree has its own check with a fault.
+     - ``bash .ci/run``; ``make rel12-scan-links`` with the fault ``rel12_chain_longer``
+   * - P5
+     - One margin taken from the routed stage does not fit the tree and global-route stages, whose estimates differ more from sign-off.
+     - serious
+     - A margin for each repair stage from an endpoint-by-endpoint comparison with sign-off.
+     - the comparison table in the plan; sign-off hold at FF with the hold cells by stage
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan's release 1.2 section, with its breakdown, was read by a reviewer who
+had only the requirements, the request and the plan. It was read after the
+clock-tree trials r23 to r26 and before the runs that fixed the release's
+settings (r28 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``make signoff`` ran releases 1.0 and 1.1 only, so release 1.2 was never signed off by it.
+     - serious
+     - ``make signoff`` builds release 1.2 after the 1.1 ECO, signs it off and runs ``make rel12-checks``.
+     - the release run
+   * - D2
+     - The release 1.2 configuration had no fault, and the fault scripts named the 1.0 or 1.1 files by default.
+     - serious
+     - Five faults in ``signoff/portia_blw_rel12.toml``, each on the release 1.2 files: frozen pin, hold cells, chain spread, idle power, SRAM clock lead.
+     - sign-off ``faults`` with ``--release``
+   * - D3
+     - On the trial figures the full load at SS (19.86 mW in r24) and the TT power goal are both missed unless the threshold swap recovers about 0.8 mW.
+     - serious
+     - The threshold swap covers the full load (18.88 mW in r30). The TT power goal is listed as missed with its best figure after three attempts.
+     - ``make rel12-checks`` (idle-ratio); ``signoff/pending``
+   * - D4
+     - The threshold-voltage stage was not wired into the flow, and the hold-cell check asked for a stage database that no rule made.
+     - serious
+     - ``REL12_RECOVER_SCRIPT`` names the stage, which writes ``5_4_eco.odb`` before and ``5_route.odb`` after.
+     - ``make rel12-final``, ``make rel12-hold-cells``
+   * - D5
+     - The new tree moves the register mean from 204 to 257 ps at SS, so a chip balanced for release 1.1 clocks release 1.2's registers about 30 ps late at FF and breaks hold at the west ports.
+     - serious
+     - Release 1.0's tree settings were tried in r27 and lose the SRAM clock lead. The new latency is carried by the views and stated in the integration notes, and the chip balances its tree again from release 1.2's views.
+     - r27; the hand-off trial on release 1.2's views; the integration notes
+   * - D6
+     - The SRAM clock lead is set at 80 ps but built at 56 to 60 ps, nothing checks it, and the plan's ratio of FF to SS delays was off.
+     - minor
+     - The plan states the lead as built and the measured ratio (0.63), and ``make rel12-sram-lead`` bounds the lead at 40 to 100 ps at SS.
+     - ``make rel12-sram-lead`` with the fault ``rel12_sram_clock_late``
+   * - D7
+     - The routed ECO times the nets it changes on global routes, whose largest optimistic difference is 7.95 ps, so its 4 ps margin has no basis for them.
+     - minor
+     - The routed ECO's margin is 8 ps.
+     - sign-off hold at FF
+   * - D8
+     - In the flow's timer the gated registers are untimed in shift mode, so the swap cannot judge shift-mode setup there, and flop flavour moves scan-input hold at TT by about 1.5 ps.
+     - minor
+     - Shift mode runs at 100 MHz with over 250 ps of setup slack, and sign-off times both modes at SS, TT and FF after the swap.
+     - sign-off ``slack`` on release 1.2
+   * - D9
+     - The 4 ps bound of the re-stitch was derived with release 1.0's 10 ps margin, and the limit of 600 crossings beyond it had no stated basis.
+     - minor
+     - The plan derives the bound for the 5 ps margin and states the limit's basis.
+     - ``make rel12-scan-links``
+   * - D10
+     - The plan claimed that the hold-cell bound and the area goal follow from its estimate, while they are the release's goals and the estimate only shows them met.
+     - minor
+     - The plan says so.
+     - read-through of the plan

@@ -25,6 +25,27 @@ handoff`` writes the 1.0 views into ``build/handoff`` and the 1.1 views into
 below holds for both. The figures of this page are those of release 1.0
 (run r15) unless a row names a run of release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function, pins, pin order, outline and upper grid of
+release 1.1, laid out anew: its placement, clock tree, scan order and
+threshold voltages are new. ``make handoff`` writes its views into
+``build/rel12/handoff``. They replace the 1.1 views one for one at the pins,
+but the timing of the macro changes, and two changes reach the chip:
+
+- The compute clock reaches the registers later. The mean arrival at the
+  registers is about 257 ps at SS (release 1.1: 204 ps), and 163 ps at FF
+  (133 ps), and the SRAM clock pins come about 57 ps ahead of that mean. A
+  chip tree balanced for release 1.1 must be balanced again from release
+  1.2's models, whose arcs carry the new latency. Left as it was, it clocks
+  the macro's registers about 30 ps late at FF against the equalizer and FEC
+  registers.
+- The scan chains hold 1,048 or 1,049 flops in the compute domain and 270
+  in the management domain, as before, but which flops a chain holds and in
+  what order are new, so scan patterns must be generated again from release
+  1.2's netlist.
+
 Hand-off views
 --------------
 

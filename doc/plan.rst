@@ -752,6 +752,11 @@ because the insertion bound rests on them. Every swap is listed in
 Savings and goals
 ~~~~~~~~~~~~~~~~~
 
+The release's goals are a quarter of release 1.1's hold cells (935), 2% less
+standard-cell area (7,570 um2), 47.0 mW of workload power at TT, at least 20
+ps of setup slack, and at SS at most 19.1 mW of standard-cell power under
+full load and 0.90 mW idle. The breakdown gives each change its share:
+
 .. list-table::
    :header-rows: 1
 
@@ -786,12 +791,10 @@ Savings and goals
      - about -0.2 mW
      - about -0.35 mW
 
-The hold-cell bound of 935 and the area goal of 7,570 um2 follow from the
-first three rows. The power goal of 47.0 mW at TT is 1.06 mW below release
-1.1, and the estimate gives about 0.5 mW: the hold cells take only 0.24 mW,
-the clock tree's power is mostly its nets' switching into 7,610 flop clock
-pins, and at TT leakage is 0.11 mW. The estimate therefore says that the
-power goal will be missed by about 0.5 mW. It is tried all the same. Idle
-power at SS is mostly leakage, so the idle bound of 0.90 mW rests on the
-threshold-voltage swap, and the full-load bound of 19.1 mW on the swap and
-the hold cells.
+The estimate meets the hold-cell bound, the area goal and both bounds at SS,
+the last two through the threshold swap, which removes most of the leakage
+outside the clock tree. It does not meet the TT power goal. At TT the hold
+cells take 0.24 mW and leakage 0.11 mW, and most of the standard cells'
+17.18 mW is internal and switching power of the registers and the clock
+tree, which the clock pins of 7,610 flops set. The estimate comes to about
+47.5 mW, 0.5 mW over the goal, which is tried all the same.
