@@ -151,6 +151,7 @@ REL12_SRAM_LEAD_MIN ?= 40
 REL12_SRAM_LEAD_MAX ?= 100
 
 .PHONY: rel12-sram-lead
-rel12-sram-lead: rel12-insertion-delay-routed
+rel12-sram-lead:
+	$(MAKE) --no-print-directory insertion-delay-routed $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
 	$(PYTHON) scripts/sram_lead.py --log $(REL12_FLOW)/checks/insertion_final.log \
 		--min-lead $(REL12_SRAM_LEAD_MIN) --max-lead $(REL12_SRAM_LEAD_MAX)

@@ -101,7 +101,7 @@ check-liberty: $(foreach mode,$(VIEWS_ARCS_MODES),$(foreach corner,$(VIEWS_CORNE
 
 # two copies stepped vertically, from the abstract and the models
 STACK_LEF ?= $(VIEWS_LEF)
-VIEWS_PITCH_M8 ?= $(shell sed -n 's/^export STRAP_PITCH_M8 *= *//p' $(FLOW_CONFIG))
+VIEWS_PITCH_M8 ?= $(shell sed -n 's/^export STRAP_PITCH_M8 *= *//p' $(FLOW_CONFIG) $(FLOW_CONFIG_INCLUDES))
 
 check-stack: $(STACK_LEF) $(VIEWS_LIBS) $(VIEWS_NETLIST) $(VIEWS_SDC) scripts/check_stack.tcl \
 		scripts/stack_timing.tcl scripts/stack_image.tcl scripts/macro_ports.tcl
