@@ -215,3 +215,20 @@ reached 98.97% of lines and 97.41% of branches, and the mutant check caught
 28 of 30 over all modules and 19 of 20 in control logic. No mutant in the new
 logic survived in that draw. The survivors are the three 1.0 mutants above
 and their places have not changed.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's netlist laid out again, so its function is
+verified with release 1.1's bench, model and vectors and its design file,
+``eco/design.json``. Sign-off's bench, coverage and mutant checks of the
+patched design run once for both releases (``make eco1-bench`` in CI). What
+is new is the netlist of the layout: the scan order, the scan enable tree,
+the repairs and the threshold voltages. CI proves the placed netlist of
+release 1.2 equal to the patched RTL with ``scan_en`` held low (``make
+rel12-equivalence``). Sign-off proves the final netlist equal to the
+synthesized one and to the patched RTL, and runs the bench's nine runs on
+the final netlist from four start states each. ``make rel12-checks`` runs
+the scan-shift simulation through all eight re-stitched chains of the final
+netlist and the four-state run on the patched RTL, its synthesis and the
+routed netlist.

@@ -256,6 +256,105 @@ hold repair. Area is standard-cell area without the SRAMs.
      - 188 added, 59 removed, 0 moved; 52,575 routed
      - 7,722.6 routed
 
+   * - r23
+     - rel12 trial, tree of BUFx4 and BUFx8 with BUFx12f roots, SRAM lead, margins 10 ps, repair of missed endpoints
+     - routed, not signed off
+     - +15.5 (router, SS)
+     - 0
+     - +10.1 (router, FF)
+     - 0
+     - 0
+     - 1,055 hold cells
+     - not read
+
+   * - r24
+     - as r23, BUFx4 root buffers
+     - routed; sign-off of power and slack
+     - +26.8 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - 1,211 hold cells
+     - about 7,500
+
+   * - r25
+     - as r24, leaf clusters of 30 within 50 um
+     - routed; sign-off of power
+     - +19.1 (router, SS)
+     - 0
+     - +10.0 (router, FF)
+     - 0
+     - 0
+     - 1,636 hold cells
+     - not read
+
+   * - r26
+     - as r24, scan re-stitch after the tree, margins 5, 8 and 4 ps
+     - routed; sign-off of power and slack
+     - +35.8 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 125 hold cells
+     - about 7,425
+
+   * - r27
+     - as r26, release 1.0's tree settings
+     - routed, not signed off
+     - +17.4 (router, SS)
+     - 0
+     - +8.1 (router, FF)
+     - 0
+     - 0
+     - 572 hold cells
+     - not read
+
+   * - r28
+     - as r26, routed ECO margin 8 ps
+     - routed; whole sign-off FAIL (electrical, goals, record)
+     - +35.8 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 128 hold cells; 49,314 routed
+     - 7,426.4
+
+   * - r29
+     - as r28, scan enable tree repaired for slew and held
+     - routed, not signed off
+     - +18.7 (router, SS)
+     - 0
+     - +8.5 (router, FF)
+     - 0
+     - 0
+     - not counted
+     - not read
+
+   * - r30
+     - as r29, threshold voltage by slack after the routed ECO
+     - routed; sign-off of power, slack and electrical PASS, own checks pass
+     - +24.2 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 144 hold cells; 49,375 routed
+     - 7,429.4
+
+   * - r31
+     - as r30, no threshold moves in the repairs before routing
+     - routed; sign-off of power, slack and electrical
+     - +24.6 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - not counted
+     - not read
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -304,3 +403,11 @@ tree, with r15's build folder, whose 1.0 stages are unchanged by the ECO's
 commits. Their record is ``r16_r21_eco1.rst``. Router figures are the ECO
 stage's own timing on its extracted parasitics. r22 is release 1.1, built from a clean clone
 (``r22_release_1_1.rst``).
+
+r23 to r31 laid out release 1.1's patched netlist again for release 1.2 in
+the working tree, in ``build/rel12`` beside a kept build of release 1.1
+whose final databases equal r22's byte for byte. Their records are
+``r23_r28_rel12_trials.rst`` and ``r29_r31_rel12_recovery.rst``. Router
+figures are the routed ECO stage's own timing on its extraction. The
+overflow and DRC columns come from the router's global and detailed routes;
+sign-off's own DRC ran only on r28.

@@ -126,3 +126,11 @@ command = "rm -f build/rel12/flow/checks/insertion_final.log && make rel12-sram-
 says = "sram-lead: FAIL"
 needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.odb", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
 release = true
+
+[[fault]]
+name = "rel12_leaky_cells_full_load"
+build = "python3 tests/faults/leaky_cells.py build/rel12/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make rel12-idle-ratio -o build/rel12/flow/results/asap7/portia_blw/base/6_final.def -o build/rel12/flow/results/asap7/portia_blw/base/6_final.v"
+says = "full-power: FAIL"
+needs = ["build/rel12/flow/results/asap7/portia_blw/base/6_final.v", "build/rel12/flow/results/asap7/portia_blw/base/6_final.def", "build/rel12/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
