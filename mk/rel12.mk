@@ -98,8 +98,11 @@ rel12-scan-shift:
 		--liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS) --harness tests/scan_shift_tb.sv \
 		--threads $(CHECK_THREADS) --max-spread $(REL12_CHAIN_SPREAD)
 
+# the scan-link check reads the placed stitch, which the layout to GDS does
+# not write
 rel12-checks:
 	@failed=""; \
+	$(MAKE) --no-print-directory rel12-place || failed="$$failed rel12-place"; \
 	for target in rel12-hold-cells rel12-scan-links rel12-scan-shift rel12-area rel12-sram-lead; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -37,3 +37,22 @@ portia_blw_eco1,setup_slack_ns,0.027362
 portia_blw_eco1,synth_cells,46116
 portia_blw_eco1,timed_endpoints,32414
 portia_blw_eco1,wire_length_um,240992
+portia_blw_rel12,bench_decisions_per_kcycle,5000
+portia_blw_rel12,bench_forward_latency_cycles,2
+portia_blw_rel12,bench_idle_end_ns,5754
+portia_blw_rel12,bench_idle_start_ns,3984
+portia_blw_rel12,bench_load_end_ns,3981
+portia_blw_rel12,bench_load_start_ns,240
+portia_blw_rel12,cell_area_um2,7429.4
+portia_blw_rel12,core_area_um2,18604.1
+portia_blw_rel12,die_area_um2,19236.9
+portia_blw_rel12,excepted_endpoints,262
+portia_blw_rel12,exceptions,18
+portia_blw_rel12,hold_slack_ns,0.006941
+portia_blw_rel12,max_delays_ns,4.888
+portia_blw_rel12,period_ns,0.888
+portia_blw_rel12,power_mw,47.3888
+portia_blw_rel12,setup_slack_ns,0.024182
+portia_blw_rel12,synth_cells,46116
+portia_blw_rel12,timed_endpoints,32416
+portia_blw_rel12,wire_length_um,237146
