@@ -355,6 +355,28 @@ hold repair. Area is standard-cell area without the SRAMs.
      - not counted
      - not read
 
+   * - r32
+     - a6aeed7, release 1.2; make signoff in a clean clone from an empty build folder (1.0, the ECO, then 1.2)
+     - routed; 1.0 and the ECO SIGNOFF PASS, 1.2 SIGNOFF OPEN (power goal); own checks pass, the scan-link check once its placed DEF was written
+     - +24.2 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 144 hold cells; 49,375 routed
+     - 7,429.4 routed
+
+   * - r33
+     - c94d3b6, r32's database in the working tree, sign-off with --release
+     - faults 6 of 6; FAIL on the power goal and the record, as --release allows nothing open
+     - +24.2 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - as r32
+     - 7,429.4 routed
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -411,3 +433,5 @@ whose final databases equal r22's byte for byte. Their records are
 figures are the routed ECO stage's own timing on its extraction. The
 overflow and DRC columns come from the router's global and detailed routes;
 sign-off's own DRC ran only on r28.
+r32 is release 1.2, built from a clean clone (``r32_release_1_2.rst``),
+and r33 planted its faults on the same database.
