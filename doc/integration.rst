@@ -46,6 +46,34 @@ but the timing of the macro changes, and two changes reach the chip:
   what order are new, so scan patterns must be generated again from release
   1.2's netlist.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of release 1.2 (run r32)
+     - Value
+     - Source
+   * - Compute-clock insertion delay, SS
+     - 255.0 ps mean at the registers, 287.3 ps at most, 194.7 to 198.4 ps at the SRAM clock pins (bound 350 ps)
+     - ``make rel12-checks`` (insertion)
+   * - Register clock mean at SS, TT and FF
+     - 257.8, 196.1 and 163.2 ps
+     - sign-off ``clocks``
+   * - Liberty models against the macro's own timing
+     - 636 of 636 port arcs compared at each corner, within 0.67 ps at SS
+     - ``make rel12-checks`` (check-liberty)
+   * - Hand-off trial, worst joined hold
+     - 61.6 ps at FF (``scan_out[6]`` into the next copy's ``scan_in[6]``)
+     - ``make rel12-checks`` (handoff-trial)
+   * - Static IR drop of the macro, workload
+     - 1.11% (7.8 mV) of 0.7 V
+     - sign-off ``ir``
+   * - Power, workload, TT
+     - 47.39 mW, 30.88 mW of it in the SRAMs (an estimate)
+     - sign-off ``power``
+   * - Standard cells at SS, full load and idle
+     - 18.88 mW and 0.82 mW
+     - ``make rel12-checks`` (idle-ratio)
+
 Hand-off views
 --------------
 

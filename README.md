@@ -90,7 +90,7 @@ and release 1.0's in `runs/r15_release.rst`.
 | Scan | eight chains, none across domains; compute chains within one flop | 1,048 (three), 1,049 (four), 270 flops, each flushed; 6,752 links on one leaf net, 289 crossings within 4 ps, 561 beyond | `make rel12-checks` (scan-shift, scan-links) |
 | Four-state run | no unknown control output after reset | none, on the patched RTL, its synthesis and the routed netlist | `make rel12-checks` (xcheck) |
 | Equivalence | netlists equal to the patched RTL | placed netlist proved (CI); final netlist against synthesis and RTL (sign-off equiv, rtl) | `make rel12-equivalence`, sign-off |
-| Own checks seen to fail | each check fails on a damaged input | release 1.2's five faults caught in run r33 | sign-off faults with `--release` |
+| Own checks seen to fail | each check fails on a damaged input | release 1.2's six faults caught in run r33 (with `--release`); releases 1.0 and 1.1 as in r22 | sign-off faults with `--release` |
 
 Release 1.1 against release 1.2:
 
@@ -136,12 +136,13 @@ Open:
   the netlist's clock gating sets. Downsizing cells with slack to spare was
   not tried; its estimate is 0.1 to 0.2 mW.
 - Release 1.2's register clock arrives about 53 ps later at SS than release
-  1.1's (257.8 against 204.4 ps), so a chip tree balanced for release 1.1 must be balanced again from
-  release 1.2's views (`doc/integration.rst`). Release 1.0's tree settings
+  1.1's (257.8 against 204.4 ps), so a chip tree balanced for release 1.1
+  must be balanced again from release 1.2's views (`doc/integration.rst`). Release 1.0's tree settings
   lost the SRAM clock lead (run r27).
 - The faults of release 1.2's own checks are planted only by a run with
-  `--release`, which ends OPEN while the power goal is missed; run r33
-  planted them (six of six caught).
+  `--release`, which fails while the power goal is missed. Run r33 planted
+  them on r32's database in the working tree (six of six caught), not in a
+  clean clone.
 - The designers' review of the 1.2 plan was read after the clock-tree
   trials r23 to r26, not before the first layout run.
 - The crossings beyond the re-stitch's bound are bounded at 600 by the
