@@ -67,7 +67,15 @@ stage's own report fell from 658.5 to 387.8 uW, and the stage's timing:
    flow: recover after: setup WNS at SS 19.0 ps func, 289.3 ps shift; hold WNS at FF 7.7 ps func, 7.7 ps shift
 
 Seven setup endpoints were under the 20 ps floor before the stage, and no
-cell on their paths moved.
+cell on their paths moved. ``reports/5_5_recover.rpt`` lists every swap with
+its worst slack through the cell before and after, in ps; its first lines:
+
+::
+
+   instance  old_master          new_master         func_setup_ss_before  func_setup_ss_after  shift_setup_ss_before  shift_setup_ss_after  hold_ff_before  hold_ff_after
+   _050653_  INVx2_ASAP7_75t_SL  INVx2_ASAP7_75t_L  67.3                  21.4                 9179.3                 9133.4                94.5            96.9
+   _050676_  INVx2_ASAP7_75t_SL  INVx2_ASAP7_75t_L  62.5                  24.4                 9174.5                 9136.5                61.8            63.4
+   _050680_  INVx2_ASAP7_75t_SL  INVx2_ASAP7_75t_R  108.9                 23.8                 9220.9                 9135.8                123.0           138.4
 
 .. list-table::
    :header-rows: 1
