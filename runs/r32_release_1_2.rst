@@ -78,7 +78,10 @@ checks of r32's run passed:
    xcheck: PASS rtl, synth, routed
 
 The whole command took 103 minutes, and ended with ``signoff: failed:
-rel12-checks`` for the scan-link check above.
+rel12-checks`` for the scan-link check above. The same clone was then moved
+to commit 90cf8a3, whose ``make rel12-checks`` places the layout first, and
+the target ran again on r32's database without rebuilding any stage (10
+minutes): ``rel12-checks: every check passed``, with the figures above.
 
 Hold cells and power beside release 1.1
 ---------------------------------------
