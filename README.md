@@ -42,8 +42,8 @@ in `signoff/pending` at 47.39 mW. Release 1.2 is therefore not signed off,
 and `--release` is not claimed for it. Every check of the project's own
 passes on all three databases. In r32 the scan-link check of release 1.2
 stopped on a missing placed DEF, which a build to GDS does not write. The
-check target now places the layout first, and at commit 90cf8a3 ``make
-rel12-checks`` passed every check on r32's database. The records are `runs/r23_r28_rel12_trials.rst`,
+check target now places the layout first, and at commit 90cf8a3 `make
+rel12-checks` passed every check on r32's database. The records are `runs/r23_r28_rel12_trials.rst`,
 `runs/r29_r31_rel12_recovery.rst` and `runs/r32_release_1_2.rst`.
 
 **Releases 1.0 and 1.1 stay buildable.** Release 1.2 runs the flow of
