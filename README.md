@@ -175,6 +175,7 @@ step each one runs are in [tools/README.rst](tools/README.rst).
 | `make signoff` | release 1.0 from the RTL to GDS, its whole sign-off and own checks, the release 1.1 ECO on that database, and release 1.2 in its own folder, each with its whole sign-off and own checks |
 | `make rel12-final`, `make rel12-checks` | release 1.2 from the patched synthesis to GDS, and the project's own checks on it |
 | `make rel12-baseline` | release 1.1's hold cells by stage and class, area and power by class, as the plan gives them |
+| `make rel12-baseline-agreement` | each repair stage's hold estimate at FF on release 1.1 against sign-off's, endpoint by endpoint, as the plan gives it |
 | `make eco1-sources`, `make eco1-bench` | the patched copy of the RTL, bench and model with its vectors, and sign-off's function checks of release 1.1 |
 | `make eco1-final`, `make eco1-checks` | the ECO on the 1.0 database to GDS, and the project's own checks on it |
 | `make handoff` | GDS, LEF, the three Liberty models, pin order, netlist, SPEF and SDC of release 1.0 in `build/handoff`, of release 1.1 in `build/eco1/handoff` and of release 1.2 in `build/rel12/handoff`, with checksums |
