@@ -187,3 +187,42 @@ CI
 environment gave 13 passed, 0 failed in 18 minutes 21 seconds, with the
 release 1.2 layout to placement (setup +36.5 ps at SS), its equivalence with
 the patched RTL, its early sign-off run and its floorplan check.
+
+Hold estimates of the repair stages on release 1.2
+--------------------------------------------------
+
+``make rel12-hold-agreement`` in the same clone compared each repair stage's
+FF hold estimate with r32's sign-off, endpoint by endpoint, over the 1,024
+endpoints under 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate (r32, FF)
+     - Mean
+     - 99th percentile
+     - Largest optimistic difference
+     - Stage margin
+   * - placement (tree stage)
+     - +1.53 ps
+     - +11.06 ps
+     - +30.01 ps, a scan link into ``u_far_tail.u_regressor.newer[432]``
+     - 5 ps
+   * - global routes
+     - +0.57 ps
+     - +5.83 ps
+     - +13.34 ps, the kept pair into ``u_domain_bridge.cfg_copy[18]``
+     - 8 ps
+   * - extraction (routed ECO)
+     - +0.35 ps
+     - +1.43 ps
+     - +2.38 ps, at ``u_input.error_sample[21]``
+     - 8 ps
+
+On the new layout the global-route estimate misses by up to 13.34 ps, more
+than the 8 ps margin that r22 gave for it, and the placement estimate's 99th
+percentile is 11 ps against the tree stage's 5 ps. The routed ECO, which
+times the nets it leaves alone on its extraction (largest difference 2.38
+ps), and sign-off's +6.9 ps at FF show that no endpoint was left under zero,
+but a later layout should take its margins from this table rather than
+r22's.

@@ -146,6 +146,11 @@ Open:
   clean clone.
 - The designers' review of the 1.2 plan was read after the clock-tree
   trials r23 to r26, not before the first layout run.
+- On release 1.2's own database the global-route stage's hold estimate is
+  optimistic by up to 13.34 ps against sign-off, above the 8 ps margin taken
+  from release 1.1 (`runs/r32_release_1_2.rst`). The routed ECO and sign-off
+  hold of +6.9 ps at FF cover it here, but the margins of a later layout
+  should come from the release 1.2 comparison.
 - The crossings beyond the re-stitch's bound are bounded at 600 by the
   project's own check, a figure taken from run r26 rather than derived.
 - Three mutants survive the bench, the same three as in release 1.0. Each is
