@@ -42,6 +42,10 @@ set pitch $::env(STRAP_PITCH_M8)
 set site 0.054
 set core_area [expr { ($cell_area + $sram_area) / $utilization }]
 
+# with OUTLINE_MAX_WIDTH the lowest height whose die fits that width, else
+# the height whose die comes nearest OUTLINE_ASPECT times as wide as tall
+set aspect [expr { [info exists ::env(OUTLINE_ASPECT)] ? $::env(OUTLINE_ASPECT) : 2.0 }]
+set max_width [expr { [info exists ::env(OUTLINE_MAX_WIDTH)] && $::env(OUTLINE_MAX_WIDTH) ne "" ? $::env(OUTLINE_MAX_WIDTH) : 0 }]
 set best_height 0
 set best_error 1e9
 for { set n 1 } { $n < 100 } { incr n } {
@@ -50,12 +54,22 @@ for { set n 1 } { $n < 100 } { incr n } {
   if { $core_height <= 0 } {
     continue
   }
-  set width [expr { $core_area / $core_height + 2 * $margin }]
-  set error [expr { abs($width / $height - 2.0) }]
+  set width [expr { ceil($core_area / $core_height / $site) * $site + 2 * $margin }]
+  if { $max_width > 0 } {
+    if { $width <= $max_width } {
+      set best_height $height
+      break
+    }
+    continue
+  }
+  set error [expr { abs($width / $height - $aspect) }]
   if { $error < $best_error } {
     set best_error $error
     set best_height $height
   }
+}
+if { $best_height == 0 } {
+  error "no height of whole $pitch um pitches gives a die within $max_width um"
 }
 set height $best_height
 set core_height [expr { $height - 2 * $margin }]

@@ -49,7 +49,17 @@ set pitch [expr { round($::env(STRAP_PITCH_M8) * $dbu) }]
 check [expr { [$die dy] % $pitch == 0 }] \
   [format "die height %.3f um is a whole number of %s um M8 pitches" [um [$die dy]] $::env(STRAP_PITCH_M8)]
 set aspect [expr { double([$die dx]) / [$die dy] }]
-check [expr { $aspect > 1.8 && $aspect < 2.3 }] [format "die is %.2f times as wide as tall" $aspect]
+set aspect_min [expr { [info exists ::env(OUTLINE_ASPECT_MIN)] ? $::env(OUTLINE_ASPECT_MIN) : 1.8 }]
+set aspect_max [expr { [info exists ::env(OUTLINE_ASPECT_MAX)] ? $::env(OUTLINE_ASPECT_MAX) : 2.3 }]
+check [expr { $aspect > $aspect_min && $aspect < $aspect_max }] \
+  [format "die is %.2f times as wide as tall, within %s to %s" $aspect $aspect_min $aspect_max]
+if { [info exists ::env(OUTLINE_MAX_WIDTH)] && $::env(OUTLINE_MAX_WIDTH) ne "" } {
+  check [expr { [$die dx] <= round($::env(OUTLINE_MAX_WIDTH) * $dbu) }] \
+    [format "die width %.3f um is at most %s um" [um [$die dx]] $::env(OUTLINE_MAX_WIDTH)]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+check [expr { [$core dx] % $site_width == 0 }] \
+  [format "core width %.3f um is a whole number of %.3f um sites" [um [$core dx]] [um $site_width]]
 
 # utilization: cells without taps, with the SRAMs, over the core
 set cell_area 0.0
