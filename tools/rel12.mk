@@ -6,15 +6,16 @@
 REL12_REPAIR_ARGS ?= -hold_missed_only
 REL12_THREADS ?= 4
 
-REL12_FLOW_VARS = FLOW_WORK=$(REL12_FLOW) REPAIR_TIMING_ARGS='$(REL12_REPAIR_ARGS)' FLOW_CONFIG=flow/config_rel12.mk FLOW_CONFIG_INCLUDES=flow/config.mk \
+REL12_FLOW_VARS = FLOW_WORK=$(REL12_FLOW) REPAIR_TIMING_ARGS='$(REL12_REPAIR_ARGS)' FLOW_CONFIG=$(REL12_FLOW_CONFIG) FLOW_CONFIG_INCLUDES='$(REL12_FLOW_CONFIG_INCLUDES)' \
 	FLOW_CORES=$(REL12_THREADS) PORTIA_NETLIST=$(ECO1_SYNTH_DIR)/portia_blw.v \
 	FLOW_CTS_VARS=HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_CTS) \
-	FLOW_CTS_INPUTS='mk/rel12.mk tools/rel12.mk $(REL12_CTS_INPUTS)' \
+	FLOW_CTS_INPUTS='mk/rel12.mk tools/rel12.mk $(REL12_CTS_INPUTS) $(REL12_STAGE_INPUTS)' \
 	FLOW_GRT_VARS=HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_GRT) \
-	FLOW_GRT_INPUTS='mk/rel12.mk tools/rel12.mk flow/repair_args.tcl' \
+	FLOW_GRT_INPUTS='mk/rel12.mk tools/rel12.mk flow/repair_args.tcl $(REL12_STAGE_INPUTS)' \
 	FLOW_ECO_VARS=HOLD_SLACK_MARGIN=$(REL12_HOLD_MARGIN_ECO) \
-	FLOW_ECO_INPUTS='mk/rel12.mk tools/rel12.mk' \
-	$(if $(REL12_RECOVER_SCRIPT),FLOW_RECOVER_SCRIPT=$(REL12_RECOVER_SCRIPT))
+	FLOW_ECO_INPUTS='mk/rel12.mk tools/rel12.mk $(REL12_STAGE_INPUTS)' \
+	$(if $(REL12_RECOVER_SCRIPT),FLOW_RECOVER_SCRIPT=$(REL12_RECOVER_SCRIPT)) \
+	$(if $(REL12_OUTLINE),PORTIA_OUTLINE=$(REL12_OUTLINE))
 
 # any layout target or check of the flow on the release 1.2 folder, such as
 # rel12-place, rel12-final or rel12-insertion-delay-routed
@@ -46,4 +47,10 @@ rel12-baseline-agreement:
 	$(call hold_agreement,$(ECO1_FLOW),build/signoff/eco1_full,$(REL12_BASELINE)/hold_agreement)
 
 rel12-hold-agreement:
-	$(call hold_agreement,$(REL12_FLOW),build/signoff/rel12_full,$(REL12_DIR)/checks/hold_agreement)
+	$(call hold_agreement,$(REL12_FLOW),$(REL12_SIGNOFF_DIR),$(REL12_DIR)/checks/hold_agreement)
+
+# equivalence of the placed netlist with the patched RTL
+.PHONY: rel12-equivalence
+rel12-equivalence: rel12-place
+	$(MAKE) --no-print-directory eqcheck-placed $(REL12_FLOW_VARS) SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_RTL="$(ECO1_RTL)" \
+		EQCHECK_DIR=$(REL12_DIR)/eqcheck
