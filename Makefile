@@ -37,6 +37,9 @@ help:
 	@echo "rel12-final      release 1.2: to GDS, through the threshold-voltage stage"
 	@echo "rel12-checks     release 1.2: the project's own checks on its database"
 	@echo "rel12-baseline   release 1.2: hold cells, area and power of release 1.1 by class"
+	@echo "narrow-place     release 1.3: the patched netlist in the narrow slot, to placement"
+	@echo "narrow-final     release 1.3: to GDS, through the threshold-voltage stage"
+	@echo "narrow-checks    release 1.3: the project's own checks on its database"
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -57,16 +60,23 @@ ci:
 	bash .ci/run
 
 # from the RTL to GDS, then the whole sign-off and the project's own checks,
-# for release 1.0, the release 1.1 ECO on its database and release 1.2 in
-# its own folder; every step runs, and the failures are listed at the end
+# for release 1.0, the release 1.1 ECO on its database, release 1.2 and
+# release 1.3, each in its own folder; release 1.3 is built beside the others
+# from the kept syntheses, every step runs, and the failures are listed at
+# the end
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
 SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
 SIGNOFF_FINAL := NETLIST=$(FINAL_DIR)/6_final.v DEF=$(FINAL_DIR)/6_final.def \
 	XCHECK_NETLISTS="synth=build/synth/portia_blw.v routed=$(FINAL_DIR)/6_final.v"
 
-signoff: final layout-image
+signoff:
 	@failed=""; \
+	$(MAKE) --no-print-directory synth eco1-synth || { echo "signoff: failed: synthesis"; exit 1; }; \
+	mkdir -p $(NARROW_DIR); \
+	echo "signoff: release 1.3 builds beside the others, its log is $(NARROW_DIR)/final.log"; \
+	( $(MAKE) --no-print-directory narrow-final narrow-layout-image > $(NARROW_DIR)/final.log 2>&1 ) & narrow=$$!; \
+	$(MAKE) --no-print-directory final layout-image || failed="$$failed final"; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -80,6 +90,9 @@ signoff: final layout-image
 	$(MAKE) --no-print-directory rel12-final rel12-layout-image || failed="$$failed rel12-final"; \
 	$(SIGNOFF) run $(REL12_CONFIG) --out build/signoff/rel12_full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-rel12"; \
 	$(MAKE) --no-print-directory rel12-checks || failed="$$failed rel12-checks"; \
+	wait $$narrow || { tail -20 $(NARROW_DIR)/final.log; failed="$$failed narrow-final"; }; \
+	$(SIGNOFF) run $(NARROW_CONFIG) --out $(NARROW_SIGNOFF_DIR) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-narrow"; \
+	$(MAKE) --no-print-directory narrow-checks || failed="$$failed narrow-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -93,3 +106,4 @@ include mk/eco1.mk
 include tools/eco1.mk
 include mk/rel12.mk
 include tools/rel12.mk
+include mk/narrow.mk

@@ -6,6 +6,16 @@ REL12_DIR := build/rel12
 REL12_FLOW := $(REL12_DIR)/flow
 REL12_RESULTS := $(REL12_FLOW)/results/asap7/portia_blw/base
 REL12_CONFIG := signoff/portia_blw_rel12.toml
+REL12_SIGNOFF_DIR := build/signoff/rel12_full
+REL12_EARLY_DIR := build/signoff/rel12_early
+REL12_NAME := rel12
+
+# the flow's settings and outline; a layout of the same flow in another slot
+# names its own, and the files that its stages read besides
+REL12_FLOW_CONFIG := flow/config_rel12.mk
+REL12_FLOW_CONFIG_INCLUDES := flow/config.mk
+REL12_OUTLINE :=
+REL12_STAGE_INPUTS :=
 
 # hold margins of the three repairs, in ps, each from the comparison of that
 # stage's estimate at FF with sign-off's
@@ -38,7 +48,7 @@ rel12-hold-cells: $(foreach stage,$(REL12_STAGES),$(REL12_RESULTS)/$(stage).cell
 rel12-area:
 	@mkdir -p $(REL12_DIR)/checks
 	$(PYTHON) scripts/area_classes.py --def $(REL12_RESULTS)/6_final.def --lef $(CHECK_LEFS) \
-		$(if $(wildcard build/signoff/rel12_full/report.json),--signoff build/signoff/rel12_full/report.json) \
+		$(if $(wildcard $(REL12_SIGNOFF_DIR)/report.json),--signoff $(REL12_SIGNOFF_DIR)/report.json) \
 		--out $(REL12_DIR)/checks/area
 
 # release 1.1 as built, the baseline of release 1.2: hold cells by stage and
@@ -63,14 +73,10 @@ rel12-baseline: $(foreach stage,$(RELEASED_STAGES),$(RELEASED_RESULTS)/$(stage).
 	done
 
 # sign-off's early run on the release 1.2 placement
-.PHONY: rel12-early rel12-equivalence
+.PHONY: rel12-early
 rel12-early: rel12-place
-	$(SIGNOFF) run $(REL12_CONFIG) --early $(REL12_RESULTS)/placed.def --out build/signoff/rel12_early -j $(THREADS)
+	$(SIGNOFF) run $(REL12_CONFIG) --early $(REL12_RESULTS)/placed.def --out $(REL12_EARLY_DIR) -j $(THREADS)
 
-# equivalence of the release 1.2 placed netlist with the patched RTL
-rel12-equivalence: rel12-place
-	$(MAKE) --no-print-directory eqcheck-placed $(REL12_FLOW_VARS) SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_RTL="$(ECO1_RTL)" \
-		EQCHECK_DIR=$(REL12_DIR)/eqcheck
 
 # the own checks of release 1.1 on the release 1.2 database, with the
 # release's bounds on the standard cells' power at SS
@@ -99,10 +105,14 @@ rel12-scan-shift:
 		--threads $(CHECK_THREADS) --max-spread $(REL12_CHAIN_SPREAD)
 
 # the scan-link check reads the placed stitch, which the layout to GDS does
-# not write
+# not write; the placed layout's own checks run here too, since CI places
+# only the newest layout
 rel12-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory rel12-place || failed="$$failed rel12-place"; \
+	for target in rel12-check-floorplan rel12-equivalence rel12-early; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
 	for target in rel12-hold-cells rel12-scan-links rel12-scan-shift rel12-area rel12-sram-lead; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -112,8 +122,8 @@ rel12-checks:
 	for target in $(REL12_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_FILES) $(REL12_OLD) || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "rel12-checks: failed:$$failed"; exit 1; fi; \
-	echo "rel12-checks: every check passed"
+	if [ -n "$$failed" ]; then echo "$(REL12_NAME)-checks: failed:$$failed"; exit 1; fi; \
+	echo "$(REL12_NAME)-checks: every check passed"
 
 # the hand-off of release 1.2, written beside those of releases 1.0 and 1.1 by make handoff
 ifndef REL12_VIEWS

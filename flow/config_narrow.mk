@@ -1,0 +1,11 @@
+# release 1.3: release 1.1's netlist in the narrow slot, at most 150 um wide,
+# with release 1.2's placement, clock tree and recovery; every setting not
+# named here is release 1.2's
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rel12.mk
+
+# outline
+# the lowest whole number of M8 pitches whose die fits the slot's width; a
+# die about 1.14 times as wide as tall
+export OUTLINE_MAX_WIDTH = 150.0
+export OUTLINE_ASPECT_MIN = 1.0
+export OUTLINE_ASPECT_MAX = 1.3

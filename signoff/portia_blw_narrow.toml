@@ -1,0 +1,146 @@
+# release 1.3: release 1.1's function in the narrow slot, at most 150 um wide
+include = "signoff/portia_blw.limits.toml"
+design = "eco/design.json"
+
+[vars]
+layout = "build/narrow/flow/results/asap7/portia_blw/base"
+
+[files]
+synth = "build/eco1/synth/portia_blw.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again from the clock tree as built"
+
+# resets and crossings, as the specification's domain bridge and reset sections describe them
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_control.u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the compute reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_clock_control.u_mgmt_reset_sync.stage1"]
+modes = ["func"]
+reason = "the management reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_core_reset_sync.stage2"]
+to = ["u_domain_bridge.u_core_reset_sync.stage1"]
+reason = "the management side takes the compute reset as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_domain_bridge.request", "u_domain_bridge.link_ready", "u_domain_bridge.ack"]
+gated_by = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_mgmt_reset_sync.stage2"]
+reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers, each reset by the reset of its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_domain_bridge.transfer_cfg", "u_domain_bridge.transfer_index", "u_domain_bridge.transfer_op"]
+reason = "the transfer register holds still from the request toggle until the acknowledge returns, and the compute side loads from it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_domain_bridge.capture"]
+to = ["u_domain_bridge.status_data"]
+reason = "the capture register is loaded before the acknowledge toggles, and the management side takes it only once the acknowledge has passed its synchronizer"
+
+# the release's own targets
+[[goal]]
+figure = "cell_area_um2"
+max = 7570
+
+[[goal]]
+figure = "power_mw"
+max = 47.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# faults for the checks of release 1.3, each planted in the run's copy of the project and its build
+
+[[fault]]
+name = "narrow_outline_wider"
+build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/fault_wider.def wider"
+command = "make narrow-check-floorplan CHECK_DEF=build/narrow/fault_wider.def"
+says = "check: FAIL die width"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
+release = true
+
+[[fault]]
+name = "narrow_outline_taller"
+build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/fault_taller.def taller"
+command = "make narrow-check-floorplan CHECK_DEF=build/narrow/fault_taller.def"
+says = "check: FAIL die height"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
+release = true
+
+[[fault]]
+name = "narrow_extra_hold_cells"
+build = "python3 tests/faults/extra_hold_cells.py build/narrow/flow/results/asap7/portia_blw/base/6_final.v"
+command = "make narrow-hold-cells $(for stage in 4_cts 5_1_grt 5_4_eco; do echo -o build/narrow/flow/results/asap7/portia_blw/base/$stage.cells.tsv; done)"
+says = "hold-cells: FAIL"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/6_final.v", "build/narrow/flow/results/asap7/portia_blw/base/4_cts.cells.tsv", "build/narrow/flow/results/asap7/portia_blw/base/5_1_grt.cells.tsv", "build/narrow/flow/results/asap7/portia_blw/base/5_4_eco.cells.tsv"]
+release = true
+
+[[fault]]
+name = "narrow_chain_longer"
+build = "python3 tests/faults/scan_chain_longer.py build/narrow/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make narrow-scan-links REL12_LATE_LINKS=100000"
+says = "the compute chains differ by"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/6_final.def", "build/narrow/flow/results/asap7/portia_blw/base/placed.def", "build/narrow/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "narrow_leaky_cells"
+build = "python3 tests/faults/leaky_cells.py build/narrow/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make narrow-idle-ratio -o build/narrow/flow/results/asap7/portia_blw/base/6_final.def -o build/narrow/flow/results/asap7/portia_blw/base/6_final.v"
+says = "idle-power: FAIL"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/6_final.v", "build/narrow/flow/results/asap7/portia_blw/base/6_final.def", "build/narrow/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "narrow_leaky_cells_full_load"
+build = "python3 tests/faults/leaky_cells.py build/narrow/flow/results/asap7/portia_blw/base/6_final.def"
+command = "make narrow-idle-ratio -o build/narrow/flow/results/asap7/portia_blw/base/6_final.def -o build/narrow/flow/results/asap7/portia_blw/base/6_final.v"
+says = "full-power: FAIL"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/6_final.v", "build/narrow/flow/results/asap7/portia_blw/base/6_final.def", "build/narrow/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "narrow_sram_clock_late"
+build = "make -f Makefile -f tests/faults/layout.mk fault-database FLOW_WORK=build/narrow/flow FLOW_CONFIG=flow/config_narrow.mk PORTIA_OUTLINE=flow/outline_narrow.mk FAULT_SCRIPT=tests/faults/sram_clock_late.tcl"
+command = "rm -f build/narrow/flow/checks/insertion_final.log && make narrow-sram-lead -o build/narrow/flow/results/asap7/portia_blw/base/6_final.def"
+says = "sram-lead: FAIL"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/6_final.odb", "build/narrow/flow/results/asap7/portia_blw/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "narrow_released_bounds"
+command = "make narrow-check-floorplan OUTLINE_ASPECT_MIN=1.8 OUTLINE_ASPECT_MAX=2.3"
+says = "check: FAIL die is 1.14 times as wide as tall"
+needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
+release = true
