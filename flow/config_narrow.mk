@@ -9,3 +9,10 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rel12.mk
 export OUTLINE_MAX_WIDTH = 150.0
 export OUTLINE_ASPECT_MIN = 1.0
 export OUTLINE_ASPECT_MAX = 1.3
+
+# floorplan
+# the far tail is sliced by lane: lanes 0 to 7 take their used parts from
+# SRAMs 0 and 1, their fraction bytes from SRAM 4 and their history entries
+# from SRAM 6, lanes 8 to 15 from SRAMs 2, 3, 5 and 7, so each row holds one
+# half and the lanes of a half face one row across the band
+export SRAM_ROWS = north {0 4 6 1} south {2 5 7 3}

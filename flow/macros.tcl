@@ -8,10 +8,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# SRAM n is u_far_tail.u_sram<n>: taps in 0 to 5, history in 6 and 7
+# SRAM n is u_far_tail.u_sram<n>: taps in 0 to 5, history in 6 and 7;
+# SRAM_ROWS can name each row's SRAMs from west to east
 set rows {
   north {0 1 2 3}
   south {4 5 6 7}
+}
+if { [info exists ::env(SRAM_ROWS)] } {
+  set rows $::env(SRAM_ROWS)
 }
 
 set by_number {}

@@ -50,12 +50,26 @@ puts [format "flow: M5 pairs at offset %.3f um, %.2f um clear of the SRAM pin ed
   $m5_offset [expr { ($widest - $m5_pair) / 2 }]]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 pairs every two M8 pitches: current from an M9 pin runs at most a quarter
-# of the M9 pitch along the narrow M8 straps before it turns down, which keeps
-# the SRAMs at the east end within the drop limit
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { $pitch - 0.544 }] -pitch [expr { 2 * $pitch }] -offset 6.0
+
+# M7 pairs about every two M8 pitches: current from an M9 pin runs at most a
+# quarter of the M9 pitch along the narrow M8 straps before it turns down,
+# which keeps the SRAMs at the east end within the drop limit. Both pitches
+# are fitted to the core's width, so that the last M7 VDD strap stays 0.75 um
+# and the last M9 VSS strap 0.35 um inside the east edge, over the east
+# SRAMs, as 10.8 and 21.6 um leave them in a 195.75 um core.
+set core_width [expr { double([[$block getCoreArea] dx]) / $dbu }]
+proc fitted_pitch { span nominal fraction } {
+  set count [expr { ceil($span / $nominal - $fraction - 1e-6) + $fraction }]
+  return [expr { round($span / $count * 1000.0) / 1000.0 }]
+}
+set m7_pitch [fitted_pitch [expr { $core_width - 6.0 - 0.75 }] [expr { 2 * $pitch }] 0.5]
+set m9_pitch [fitted_pitch [expr { $core_width - 1.0 - 0.35 }] 21.6 0]
+puts [format "flow: M7 pairs every %.3f um, M9 straps every %.3f um" $m7_pitch $m9_pitch]
+set m7_spacing [expr { floor(($m7_pitch / 2 - 0.544) * 1000.0 + 0.001) / 1000.0 }]
+set m9_spacing [expr { floor(($m9_pitch / 2 - 1.6) * 1000.0 + 0.001) / 1000.0 }]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch -offset 6.0
 add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing [expr { $pitch / 2 - 0.4 }] -pitch $pitch -offset 0.07
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch -offset 1.0 -extend_to_boundary
 
 # V6 and V8 cuts at the default array pitch break the deck's cut spacing
 add_pdn_connect -grid core -layers {M1 M2}

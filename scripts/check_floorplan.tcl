@@ -85,7 +85,12 @@ set target $::env(TARGET_UTILIZATION)
 check [expr { $utilization >= $target - 1 && $utilization <= $target + 8 }] \
   [format "utilization %.1f%% after placement and repair, floorplan target %s%%" $utilization $target]
 
-# SRAM rows: north row taps 0 to 3, south row taps 4 and 5 then history 6 and 7
+# SRAM rows: tap SRAMs 0 to 3 north, tap SRAMs 4 and 5 and history SRAMs 6
+# and 7 south, unless SRAM_ROWS names them
+set sram_rows {north {0 1 2 3} south {4 5 6 7}}
+if { [info exists ::env(SRAM_ROWS)] } {
+  set sram_rows $::env(SRAM_ROWS)
+}
 check [expr { [llength $macros] == 8 }] "[llength $macros] SRAMs"
 set north {}
 set south {}
@@ -106,7 +111,7 @@ proc pin_side { orient } {
   return [expr { $orient in {MY R180} ? "east" : "west" }]
 }
 set channel [expr { round($::env(SRAM_CHANNEL) * $dbu) }]
-foreach row {north south} numbers {{0 1 2 3} {4 5 6 7}} \
+foreach row {north south} numbers [list [dict get $sram_rows north] [dict get $sram_rows south]] \
         flipped {{MX R180} {R0 MY}} {
   set members [lsort -integer -index 0 [set $row]]
   check [expr { [llength $members] == 4 }] "$row row holds [llength $members] SRAMs"
