@@ -294,3 +294,98 @@ settings (r28 on).
      - minor
      - The plan says so.
      - read-through of the plan
+
+Review of the release 1.3 request
+---------------------------------
+
+The request for release 1.3, release 1.1's function in a slot at most 150 um
+wide, was read against the requirements, the records of release 1.2 and the
+sign-off tool's rules for goals, faults and the list of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - No outline in a 150 um slot at 54% is about twice as wide as tall (148.1 by 129.6 um is 1.14), so the floorplan check's bounds of 1.8 to 2.3 fail and the outline script returns the released height.
+     - serious
+     - The derivative states its own outline rule, and the outline script and the floorplan check take the width and the proportion's bounds from settings that the released builds leave at 1.8 to 2.3.
+     - ``make narrow-check-floorplan`` passing on the derivative's placement; the faults ``narrow_released_bounds`` (the released bounds fail it), ``narrow_outline_wider`` and ``narrow_outline_taller``
+   * - N2
+     - An outline picked by hand (150 by 124.2 um gives 55.7%, outside 54 +- 1%; a width of no whole number of sites leaves rows short of the core) fails the utilization and row checks.
+     - serious
+     - The outline is set from 54% of the frozen netlist with whole M8 pitches and whole sites, and the plan gives the derivation.
+     - the outline table in the plan; the utilization check on the derivative's database
+   * - N3
+     - Margins quoted loosely from r32 (11 ps against a 99th percentile of 11.06 ps, the routed ECO at its own 2.38 ps) let an endpoint closed at +8 ps on global routes read about -5 ps at sign-off.
+     - serious
+     - The margins follow the plan's rule: 12 ps after the tree, 14 ps at global route and at the routed ECO.
+     - ``make narrow-hold-agreement`` on the derivative's database, with sign-off hold at FF at least zero
+   * - N4
+     - If release 1.2's placement leaves CI, its floorplan check, placed equivalence and early run would run nowhere.
+     - moderate
+     - They join release 1.2's own checks, which ``make signoff`` runs.
+     - the release run's log
+   * - N5
+     - The grid's last VSS strap may end short of the east edge over the east SRAMs, and the packet pins' 2.0 ns is release 1.1's constraint, not the specification's 1.8 ns.
+     - minor
+     - The plan estimates the drop at the east SRAMs, and the constraints stay release 1.1's.
+     - sign-off's IR check on the derivative
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan's section on the derivative was read before the first layout run by
+a reviewer who had the requirements, the request and the plan, and the
+layout scripts for checking its figures. The plan and the scripts were then
+changed as stated below, and the first layout run used them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D11
+     - With the released strap pitches counted from the west edge, the narrow core ends 10.1 um past its last M7 VSS strap and 14.6 um past its last M9 VSS strap, over the east ends of SRAMs 3 and 7, the case that gave 2.35% in a released trial. The plan's first estimate had the rails swapped and counted from the die edge.
+     - serious
+     - ``flow/pdn.tcl`` fits the M7 and M9 pitches to the core's width, so that the outer straps keep their released distances from both core edges (10.312 and 20.659 um in the narrow core, exactly 10.8 and 21.6 um in the released one).
+     - release 1.0's floorplan DEF unchanged; sign-off's IR check on the derivative
+   * - D12
+     - The M7 and M9 offsets and pitches, the SRAM rows and the crossing limit of 600 are figures of the released layout, neither found by query nor taken from a setting.
+     - moderate
+     - The pitches are fitted by query (D11), and the rows come from ``SRAM_ROWS``. The crossing limit stays release 1.2's and is judged on the derivative's chains.
+     - ``make narrow-check-floorplan``; ``make narrow-scan-links``
+   * - D13
+     - Lane ``e`` of the far tail uses SRAMs ``e / 4``, ``4 + e / 8`` and ``6 + e / 8``, so with SRAMs 0 to 3 north and 4 to 7 south every lane reaches both rows across an 84.2 um band, about 16,600 um more wire (7%) and 0.1 to 0.3 mW against 0.21 mW of headroom under the power goal.
+     - moderate
+     - Each row holds one half of the lanes' SRAMs: 0, 4, 6, 1 north and 2, 5, 7, 3 south.
+     - wire length after global placement against release 1.2; routed wire length and sign-off power
+   * - D14
+     - The hold-cell estimate had no basis, and the 12 ps tree margin lies above the 10 ps on which the 4 ps scan-link bound was derived.
+     - moderate
+     - The estimate counts r32's endpoints under the new margins by each stage's own estimate. The bound stays 4 ps, and the links that fall between 10 and 12 ps are counted in the hold cells by class.
+     - ``make narrow-hold-cells`` at 935 or below, by stage and class
+   * - D15
+     - The threshold-voltage stage's hold floor of 4 ps came from r22, not from the rule.
+     - minor
+     - The plan states the floor against r32's largest extraction difference of 2.38 ps.
+     - sign-off hold at FF
+   * - D16
+     - The outline table's core widths for 23 and 25 pitches were not whole sites, and the plan said the patched netlist changes no row of it.
+     - minor
+     - Table corrected; the frozen netlist sets the outline, and the patched one fills 54.07% of it.
+     - the utilization check on the derivative
+   * - D17
+     - The plan gave a hold cell a few microwatts at TT, so 700 cells would break the power goal, against its own estimate.
+     - minor
+     - About 0.09 uW a cell, from r32's 13 uW for 144 cells.
+     - power by class from the derivative's sign-off run

@@ -798,3 +798,289 @@ cells take 0.24 mW and leakage 0.11 mW, and most of the standard cells'
 17.18 mW is internal and switching power of the registers and the clock
 tree, which the clock pins of 7,610 flops set. The estimate comes to about
 47.5 mW, 0.5 mW over the goal, which is tried all the same.
+
+Release 1.3 narrow derivative
+-----------------------------
+
+Release 1.3 is release 1.1's function in a second slot, a column at most
+150 um wide in which a gateway chip stacks its four receiver ports between
+the equalizers and the FEC. The netlist, constraints, modes and interfaces
+are release 1.1's, and the layout uses release 1.2's methods: the SRAM
+clock lead, the scan chains stitched again from the tree as built, repair of
+missed hold endpoints only and the threshold-voltage stage after the routed
+ECO. Its floorplan, pins, grid, placement, tree and scan order are its own.
+The released slot (197.91 by 97.2 um) is not changed. The derivative is
+built in ``build/narrow`` with the settings of ``flow/config_narrow.mk`` and
+``mk/narrow.mk``, on top of release 1.2's.
+
+Outline rule
+~~~~~~~~~~~~
+
+The derivative keeps the released rule of 54% utilization of the frozen
+scan netlist's cells and SRAMs at the floorplan, a height of whole M8 strap
+pitches (5.4 um) and a core width of whole 0.054 um sites. Its own rule
+replaces "about twice as wide as tall": the die is at most 150.0 um wide and
+takes the fewest whole pitches that fit that width. Its area can never
+exceed the released 19,237 um2, since both are set from the same 10,044 um2
+at 54%. ``flow/outline.tcl`` takes the width from ``OUTLINE_MAX_WIDTH``, and
+the floorplan check takes the proportion's bounds from
+``OUTLINE_ASPECT_MIN`` and ``OUTLINE_ASPECT_MAX``, which the released builds
+leave at 1.8 and 2.3 and the derivative sets to 1.0 and 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitches
+     - Die height
+     - Core height
+     - Core width at 54%
+     - Die width
+   * - 23
+     - 124.2 um
+     - 122.04 um
+     - 152.442 um (2,823 sites)
+     - 154.602 um, over 150
+   * - 24
+     - 129.6 um
+     - 127.44 um
+     - 145.962 um (2,703 sites)
+     - 148.122 um
+   * - 25
+     - 135.0 um
+     - 132.84 um
+     - 140.076 um (2,594 sites)
+     - 142.236 um
+
+The die is 148.122 by 129.6 um (19,196.6 um2, 1.14 times as wide as tall),
+the core 145.962 by 127.44 um, 1.08 um inside the die, and the utilization
+at the floorplan 54.0%. ``flow/outline_narrow.mk`` holds it, written by
+``flow/outline.tcl`` from the scan netlist at RTL freeze, which sets the
+outline of every release. The patched netlist has 14 um2 more cells
+(7,169.2 um2), so it fills 54.07% of that core.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the released one: samples enter on the west edge, the
+slicer, loop unit, near tail and estimate form a cluster near them, the far
+tail exchanges a decision sum and an error sum with that cluster each cycle,
+and the decisions leave on the east. The SRAMs keep their two rows along the
+north and south core edges, each made of two facing pairs (``[A pins east]``
+channel ``[pins west B][C pins east]`` channel ``[pins west D]``) with 14 um
+channels, flush with the east core edge.
+
+The rows are filled by lane. The far tail is sliced into 16 lanes, and lane
+``e`` takes its tap's used 16 bits from SRAM ``e / 4``, its fraction byte from
+SRAM ``4 + e / 8`` and its history entry from SRAM ``6 + e / 8``, and writes
+the first two back. Lanes 0 to 7 therefore use only SRAMs 0, 1, 4 and 6, and
+lanes 8 to 15 only SRAMs 2, 3, 5 and 7. In the released slot the rows hold
+SRAMs 0 to 3 and 4 to 7, so every lane reaches both rows across the 51.8 um
+band. In the narrow slot the band is 84.2 um tall, and a lane that reached
+both rows would carry its buses at least that far. The north row holds SRAMs
+0, 4, 6 and 1 from west to east and the south row SRAMs 2, 5, 7 and 3, so
+that each half of the lanes faces one row across half the band. Within a row
+the used parts of lanes 0 to 3 (SRAM 0) and their fraction bytes (SRAM 4)
+share the west channel, and those of lanes 4 to 7 (SRAM 1) and the history
+entries (SRAM 6) the east channel. ``SRAM_ROWS`` gives the rows to
+``flow/macros.tcl`` and to the floorplan check, and the released builds keep
+0 to 3 north and 4 to 7 south. The script finds the core edges and the SRAMs
+by query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released slot
+     - Narrow slot
+   * - north row
+     - SRAMs 0, 1, 2, 3 at y = 74.52 um
+     - SRAMs 0, 4, 6, 1 at y = 106.87 um
+   * - south row
+     - SRAMs 4, 5, 6, 7 at y = 1.10 um
+     - SRAMs 2, 5, 7, 3 at y = 1.10 um
+   * - SRAM x positions
+     - 101.95, 132.67, 149.39, 180.11 um
+     - 52.16, 82.88, 99.60, 130.32 um
+   * - band between the rows (far-tail lanes)
+     - 95.0 by 51.8 um
+     - 95.0 by 84.2 um
+   * - core west of the rows (datapath cluster, packet node)
+     - 100.9 by 95.0 um (9,587 um2)
+     - 51.1 by 127.4 um (6,510 um2)
+
+In r13 the west cluster held 4,385 um2 of cells west of the rows, which at
+the placement density of 0.62 needs 7,070 um2, so about 350 um2 of cells
+spill into the west end of the band. The far-tail lanes, about 2,770 um2 of
+cells, had 4,900 um2 of band in the released slot and have 8,000 um2 here.
+Each SRAM moves 128 bits a cycle through its channel edge. With a half of
+the lanes in each half of the band, a lane's buses cross about a quarter of
+the band (21 um) to its row, against half of the released band (26 um) to
+the farther row, so the buses are expected no longer than in release 1.2.
+The adder tree that sums the 16 products, and the address and control of
+the tap SRAMs, still span both rows.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places every pin from the die's own size, so the edges,
+layers and order are the released ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Narrow slot
+   * - west
+     - ``eq_sample``, ``clk``, ``eq_idle_req``, ``rst_n``, ``scan_en`` at a
+       0.48 um pitch; ``mgmt_clk``, ``mgmt_rst_n`` 4 um above
+     - ``eq_sample[49]`` at y = 77.28 um down to ``eq_sample[0]``, ``clk``
+       at y = 65.28 um, beside the root gate
+   * - east
+     - ``dec_symbol``, ``dec_error``, ``dec_valid`` lane by lane from the north
+     - from y = 76.8 um down, 0.48 um pitch
+   * - north and south
+     - ``pkt_in_*``, ``scan_in`` and their twins ``pkt_out_*``,
+       ``scan_out`` at the same x, layer and width, 1.2 um pitch
+     - x = 11.85 to 44.25 um, in the west third (49.37 um)
+
+The stacking pitch is the die height, 129.6 um. A stacked pair joins each
+south pin to its twin by a straight vertical wire, as in the released slot.
+
+Power grid
+~~~~~~~~~~
+
+The die height is 24 M8 pitches, so the M8 straps continue across the seam
+of a stacked pair. In the released slot the last M7 VDD strap lies 0.75 um
+and the last M9 VSS strap 0.35 um inside the core's east edge, over the east
+ends of SRAMs 3 and 7, and the worst drop (1.11% in r32) is at the VSS pin
+of SRAM 3. At the released pitches of 10.8 and 21.6 um the narrow core
+would end 10.1 um past its last M7 VSS strap and 14.6 um past its last M9
+VSS strap, so the VSS current of the two east SRAMs would run along M6 and
+M5, the case that gave 2.35% in a released trial. ``flow/pdn.tcl`` therefore
+fits both pitches to the core's width by query: the smallest number of
+pitches no wider than 10.8 and 21.6 um that keeps the outer straps at the
+released distances from both core edges. The released core gives exactly
+10.8 and 21.6 um, and release 1.0's floorplan is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Released slot
+     - Narrow slot
+   * - M7 pairs (VSS, VDD)
+     - 10.8 um, 18 pairs
+     - 10.312 um, 14 pairs
+   * - M9 straps (VSS, VDD)
+     - 21.6 um, 10 VSS and 9 VDD
+     - 20.659 um, 8 VSS and 7 VDD
+   * - outer straps
+     - VSS 1.0 um inside the west edge, VDD (M7) 0.75 um and VSS (M9) 0.35 um inside the east edge
+     - the same
+
+The denser M7 pitch takes 10.6% of the M7 tracks against 10.1%. The drop is
+expected near the released 1.11%, set at the SRAM pins. Sign-off takes 1.5
+mW for each SRAM on top of the SRAM view's own clock energy, about 3 mW at
+1.125 GHz, so each SRAM draws about 4.7 mW, as in the released slot. Each
+SRAM now sits under one or two M9 straps of each rail, and the drop within
+an SRAM is set by its M4 rails and the M5 straps that cross them, which do
+not change. Sign-off's IR check measures it on the routed layout.
+
+Clock tree, SRAM lead and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root gate and idle controller are fixed beside the ``clk`` pin at mid-
+height on the west edge, as before. The tree is release 1.2's (BUFx4 roots,
+SLVT buffers, 20 sinks a cluster within 40 um, 40 ps skew target). From the
+root the farthest register lies about 146 + 64 = 210 um away in Manhattan
+distance, against 196 + 48 = 244 um in the released slot, so the insertion
+delay is expected at or below release 1.2's 287.3 ps (r32), within the 350
+ps bound. The SRAM clock buffers are fed 80 ps ahead of the register mean
+(``SRAM_CLOCK_LEAD``), and the lead that the wire allows is checked between
+40 and 100 ps, as in release 1.2. The eight chains are stitched by location
+after global placement and again from the tree as built, with the 4 ps link
+bound and the crossing count of release 1.2.
+
+Hold margins
+~~~~~~~~~~~~
+
+The margins come from release 1.2's own comparison of each repair stage's
+hold estimate at FF with sign-off (r32, 1,024 endpoints under 20 ps), by
+the rule of release 1.2: the tree stage takes the 99th percentile of its
+placement estimate, which the later stages back up, and the global-route
+stage and the routed ECO take the largest optimistic difference of the
+global routes, because the ECO times the nets that it changes on global
+routes. Each is rounded up to the next whole picosecond. The
+threshold-voltage stage judges hold on its own extraction and keeps its
+floor of 4 ps, above r32's largest difference of 2.38 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+     - r32 figure
+     - Margin (release 1.2)
+   * - after the tree
+     - placement
+     - 99th percentile +11.06 ps
+     - 12 ps (5 ps)
+   * - global route
+     - global routes
+     - largest +13.34 ps
+     - 14 ps (8 ps)
+   * - routed ECO
+     - global routes for changed nets, extraction (largest +2.38 ps) for the rest
+     - largest +13.34 ps
+     - 14 ps (8 ps)
+
+``make narrow-hold-agreement`` repeats the comparison on the derivative's own
+signed-off database, and sign-off's hold at FF must stay at or above zero.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r32)
+     - Release 1.3 expected
+   * - routed wire length
+     - 237,146 um
+     - up to 5% less: the lanes' buses reach one row each, and the die is
+       50 um narrower
+   * - tree buffers (``clk`` and SRAM buffers)
+     - 762 and 8
+     - about the same, the sink count is unchanged
+   * - insertion delay at SS
+     - 287.3 ps
+     - 270 to 290 ps
+   * - hold cells
+     - 144
+     - 250 to 450, within the 935 bound
+   * - standard-cell area
+     - 7,429.4 um2
+     - 7,450 to 7,500 um2, against the 7,570 um2 goal
+   * - workload power at TT
+     - 47.39 mW
+     - 47.4 to 47.5 mW, against the 47.6 mW goal
+   * - standard cells at SS, full load and idle
+     - 18.88 and 0.82 mW
+     - about the same, against 19.1 and 0.90 mW
+   * - worst setup slack at SS
+     - +24.2 ps
+     - at least the threshold stage's 20 ps floor
+   * - IR drop
+     - 1.11%
+     - about 1.1%, against 2%
+
+On r32's final database, each stage's own estimate puts 14 endpoints under
+12 ps after the tree, 76 under 14 ps on global routes and 87 under 14 ps on
+the ECO's extraction, scan links and input ports almost all, against 0, 1
+and 2 under release 1.2's margins. Padding those takes one or two cells
+each on top of release 1.2's 144. Each hold cell adds about 0.09 um2 and,
+by r32's figure of 13 uW for 144 cells at TT, about 0.09 uW, so the larger
+margins cost little area and power. The power goal of 47.6 mW keeps release 1.2's recovery
+within 0.5%.
