@@ -20,12 +20,18 @@ NARROW_HOLD_MARGIN_CTS ?= 12
 NARROW_HOLD_MARGIN_GRT ?= 14
 NARROW_HOLD_MARGIN_ECO ?= 14
 
+# setup margin of the routed ECO, in ps of its own extraction: in run r34 the
+# worst endpoint read +8.5 ps there and +17.9 ps at sign-off, so 20 ps keeps
+# sign-off above the release's 20 ps goal
+NARROW_SETUP_MARGIN_ECO ?= 20
+
 NARROW_VARS = REL12_DIR=$(NARROW_DIR) REL12_CONFIG=$(NARROW_CONFIG) REL12_NAME=narrow \
 	REL12_SIGNOFF_DIR=$(NARROW_SIGNOFF_DIR) REL12_EARLY_DIR=build/signoff/narrow_early \
 	REL12_FLOW_CONFIG=flow/config_narrow.mk REL12_FLOW_CONFIG_INCLUDES='flow/config_rel12.mk flow/config.mk' \
 	REL12_OUTLINE=flow/outline_narrow.mk REL12_STAGE_INPUTS=mk/narrow.mk REL12_THREADS=$(NARROW_THREADS) \
 	REL12_HOLD_MARGIN_CTS=$(NARROW_HOLD_MARGIN_CTS) REL12_HOLD_MARGIN_GRT=$(NARROW_HOLD_MARGIN_GRT) \
-	REL12_HOLD_MARGIN_ECO=$(NARROW_HOLD_MARGIN_ECO) CHECK_OUTLINE=flow/outline_narrow.mk
+	REL12_HOLD_MARGIN_ECO=$(NARROW_HOLD_MARGIN_ECO) REL12_SETUP_MARGIN_ECO=$(NARROW_SETUP_MARGIN_ECO) \
+	CHECK_OUTLINE=flow/outline_narrow.mk
 
 narrow-%:
 	$(MAKE) --no-print-directory rel12-$* $(NARROW_VARS)
