@@ -61,9 +61,10 @@ ci:
 
 # from the RTL to GDS, then the whole sign-off and the project's own checks,
 # for release 1.0, the release 1.1 ECO on its database, release 1.2 and
-# release 1.3, each in its own folder; release 1.3 is built beside the others
-# from the kept syntheses, every step runs, and the failures are listed at
-# the end
+# release 1.3, each in its own folder; release 1.3 is built beside release
+# 1.0 from the kept syntheses and waited for before the hand-off, which
+# writes every release's views; every step runs, and the failures are listed
+# at the end
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
 SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
@@ -78,6 +79,7 @@ signoff:
 	( $(MAKE) --no-print-directory narrow-final narrow-layout-image > $(NARROW_DIR)/final.log 2>&1 ) & narrow=$$!; \
 	$(MAKE) --no-print-directory final layout-image || failed="$$failed final"; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$narrow || { tail -20 $(NARROW_DIR)/final.log; failed="$$failed narrow-final"; }; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -90,7 +92,6 @@ signoff:
 	$(MAKE) --no-print-directory rel12-final rel12-layout-image || failed="$$failed rel12-final"; \
 	$(SIGNOFF) run $(REL12_CONFIG) --out build/signoff/rel12_full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-rel12"; \
 	$(MAKE) --no-print-directory rel12-checks || failed="$$failed rel12-checks"; \
-	wait $$narrow || { tail -20 $(NARROW_DIR)/final.log; failed="$$failed narrow-final"; }; \
 	$(SIGNOFF) run $(NARROW_CONFIG) --out $(NARROW_SIGNOFF_DIR) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-narrow"; \
 	$(MAKE) --no-print-directory narrow-checks || failed="$$failed narrow-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
