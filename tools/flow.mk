@@ -103,9 +103,10 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(call content,flow/placed_checks.tcl
 		TIMING_SDC=$(abspath $(PORTIA_SHIFT_SDC)) TIMING_MODE=shift
 	mv $@.new $@
 
-# floorplan and scan targets held against the placed DEF, or another one
+# floorplan and scan targets held against the placed DEF, or against a DEF
+# named on the command line, which the check then takes as it is
 CHECK_DEF ?= $(PLACED_DEF)
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(if $(filter command line,$(origin CHECK_DEF)),,$(PLACED_DEF))
 	$(ORFS_RUN) flow-check PLACED_DEF=$(abspath $(CHECK_DEF))
 
 # picture of the placed design
