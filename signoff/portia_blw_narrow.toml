@@ -84,16 +84,16 @@ min = 0.020
 
 [[fault]]
 name = "narrow_outline_wider"
-build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/fault_wider.def wider"
-command = "make narrow-check-floorplan CHECK_DEF=build/narrow/fault_wider.def"
+build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/flow/results/asap7/portia_blw/base/placed.def wider"
+command = "make narrow-check-floorplan CHECK_DEF=build/narrow/flow/results/asap7/portia_blw/base/placed.def"
 says = "check: FAIL die width"
 needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
 release = true
 
 [[fault]]
 name = "narrow_outline_taller"
-build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/fault_taller.def taller"
-command = "make narrow-check-floorplan CHECK_DEF=build/narrow/fault_taller.def"
+build = "python3 tests/faults/outline_off_slot.py build/narrow/flow/results/asap7/portia_blw/base/placed.def build/narrow/flow/results/asap7/portia_blw/base/placed.def taller"
+command = "make narrow-check-floorplan CHECK_DEF=build/narrow/flow/results/asap7/portia_blw/base/placed.def"
 says = "check: FAIL die height"
 needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
 release = true
@@ -140,7 +140,8 @@ release = true
 
 [[fault]]
 name = "narrow_released_bounds"
-command = "make narrow-check-floorplan OUTLINE_ASPECT_MIN=1.8 OUTLINE_ASPECT_MAX=2.3"
+patch = "tests/faults/narrow_released_bounds.patch"
+command = "make narrow-check-floorplan CHECK_DEF=build/narrow/flow/results/asap7/portia_blw/base/placed.def"
 says = "check: FAIL die is 1.14 times as wide as tall"
 needs = ["build/narrow/flow/results/asap7/portia_blw/base/placed.def"]
 release = true

@@ -1,4 +1,4 @@
-# deliberate test bug: a copy of the placed DEF whose die is one site wider than
+# deliberate test bug: the placed DEF with a die one site wider than
 # the slot allows, or one row taller than a whole number of M8 pitches, as an
 # outline picked by hand would leave it
 import re
