@@ -377,6 +377,50 @@ hold repair. Area is standard-cell area without the SRAMs.
      - as r32
      - 7,429.4 routed
 
+   * - r34
+     - 111a5f4, release 1.3 in the narrow slot (148.122 by 129.6 um), SRAM rows by lane half, grid fitted to the core, hold margins 12/14/14 ps
+     - routed; sign-off FAIL on the setup goal (+17.9 ps against 20 ps), every check passes
+     - +17.9 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - 544 hold buffers by the repairs' own counts; 49,677 routed
+     - 7,462.4
+
+   * - r35
+     - 3ccc270, as r34 with a 20 ps setup margin in the routed ECO
+     - routed; sign-off of slack, power, IR and goals PASS, own checks pass
+     - +23.9 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 550 hold cells; 49,677 routed
+     - 7,462.3
+
+   * - r36
+     - 3b3cdd0, releases 1.0 to 1.3; make signoff in a clean clone from an empty build folder
+     - 1.0, 1.1 and 1.3 SIGNOFF PASS, 1.2 SIGNOFF OPEN on its listed power row; every own check passes; 1.3's figures equal r35's
+     - +23.9 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 550 hold cells; 49,677 routed
+     - 7,462.3 routed
+
+   * - r37
+     - 3b3cdd0, r36's databases in its clone, sign-off with --release for releases 1.2 and 1.3
+     - 1.3 SIGNOFF PASS with --release, faults 8 of 8; 1.2 faults 6 of 6 in the clean clone, SIGNOFF FAIL under --release on its listed power row alone
+     - as r36
+     - 0
+     - as r36
+     - 0
+     - 0
+     - as r36
+     - as r36
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -435,3 +479,9 @@ overflow and DRC columns come from the router's global and detailed routes;
 sign-off's own DRC ran only on r28.
 r32 is release 1.2, built from a clean clone (``r32_release_1_2.rst``),
 and r33 planted its faults on the same database.
+
+r34 and r35 laid out release 1.3 in the working tree, in ``build/narrow``,
+from the kept 1.1 synthesis. r36 is the release run of all four releases from
+a clean clone, and r37 signed off releases 1.2 and 1.3 with ``--release`` on
+r36's databases, which plants their faults. Their record is
+``r34_r37_release_1_3.rst``.
