@@ -74,6 +74,85 @@ but the timing of the macro changes, and two changes reach the chip:
      - 18.88 mW and 0.82 mW
      - ``make rel12-checks`` (idle-ratio)
 
+Release 1.3, the narrow slot
+----------------------------
+
+Release 1.3 serves a chip that stacks its four ports in a column at most 150
+um wide. It has the function, ports, pin edges, pin layers, pin order,
+constraints and modes of release 1.1, in an outline of its own. ``make
+handoff`` writes its views into ``build/narrow/handoff``, beside those of
+the released slot, with the same files and the same description as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released slot (releases 1.0 to 1.2)
+     - Narrow slot (release 1.3)
+   * - outline
+     - 197.91 by 97.2 um (18 M8 pitches)
+     - 148.122 by 129.6 um (24 M8 pitches)
+   * - stacking pitch
+     - 97.2 um
+     - 129.6 um
+   * - ``clk`` pin, west
+     - y = 49.07 um
+     - y = 65.29 um
+   * - ``eq_sample[49]`` to ``eq_sample[0]``, west
+     - y = 61.07 to 35.63 um
+     - y = 77.26 to 51.85 um
+   * - ``dec_symbol[9]`` to ``dec_error[0]``, east
+     - y = 60.59 to 36.59 um
+     - y = 76.81 to 52.81 um
+   * - ``pkt_*`` and scan twins, north and south
+     - x = 15.83 to 48.21 um
+     - x = 11.87 to 44.24 um
+   * - M9 supply straps (pins)
+     - VSS and VDD every 21.6 um
+     - VSS and VDD every 20.659 um
+   * - register clock mean at SS (FF), sign-off ``clocks``
+     - 257.8 ps (163.2 ps), release 1.2, run r32
+     - 236.7 ps (149.0 ps), run r36
+
+The pin order file lists the same pins in the same order on each edge, and
+only the offsets change. Within the narrow column each copy's south pins
+meet the next copy's north pins at the same x, as in the released slot. The
+register clock of release 1.3 arrives about 21 ps earlier at SS than
+release 1.2's (14 ps at FF), so a chip tree must be balanced from release 1.3's own models. Scan
+patterns must be generated from release 1.3's netlist, because its chains
+hold other flops in another order, with the same lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of release 1.3 (run r36)
+     - Value
+     - Source
+   * - Compute-clock insertion delay, SS
+     - 234.9 ps mean at the registers, 265.6 ps at most, 184.7 to 193.4 ps at the SRAM clock pins (bound 350 ps)
+     - ``make narrow-checks`` (insertion)
+   * - Register clock mean at SS, TT and FF
+     - 236.7, 179.4 and 149.0 ps
+     - sign-off ``clocks``
+   * - Liberty models against the macro's own timing
+     - 636 of 636 port arcs compared at each corner, within 0.86 ps at SS
+     - ``make narrow-checks`` (check-liberty)
+   * - Stacked pair, packet paths at SS
+     - 3,187.5 ps of setup margin in the 4 ns period, 217.6 ps of hold
+     - ``make narrow-checks`` (check-stack)
+   * - Hand-off trial, column of four, worst joined hold
+     - 76.8 ps at FF (``scan_out[5]`` into the next copy's ``scan_in[5]``)
+     - ``make narrow-checks`` (handoff-trial)
+   * - Static IR drop of the macro, workload
+     - 1.08% (7.6 mV) of 0.7 V
+     - sign-off ``ir``
+   * - Power, workload, TT
+     - 47.42 mW, 30.87 mW of it in the SRAMs (an estimate)
+     - sign-off ``power``
+   * - Standard cells at SS, full load and idle
+     - 18.94 mW and 0.79 mW
+     - ``make narrow-checks`` (idle-ratio)
+
 Hand-off views
 --------------
 
