@@ -401,6 +401,18 @@ machine. It places releases 1.0 and 1.3 and runs their equivalence, early
 sign-off and floorplan checks; release 1.3's placement took 92 s, its
 equivalence 38 s, its early run 142 s and its floorplan check 13 s.
 
+The same sequential CI in a clean clone of aa86add, the commit of these
+records, on the machine with nothing else running, took 1,034 s to reach the
+end of release 1.0's placed equivalence: its benches took 346 and 381 s and
+its placement 172 s, about twice r36's figures, so the machine's speed
+varies, and the run was on course for about 25 minutes. It was stopped
+there. Commit 8cf90d3 runs the steps in three groups side by side, four
+threads each: the function bench; release 1.0's placement and its checks;
+release 1.1's bench followed by release 1.3's placement and its checks.
+``bash .ci/run`` in a clean clone of 8cf90d3 with an emptied environment
+then gave 13 passed, 0 failed in 925 s (15.4 minutes), with the benches at
+357 and 379 s and release 1.3's placed steps at 155, 61, 279 and 39 s.
+
 What stays open
 ---------------
 

@@ -110,9 +110,11 @@ clean clone; r35 in the working tree gave the same figures.
 | `make signoff` | releases 1.0, 1.1, 1.2 and 1.3, each to GDS with its whole sign-off and own checks; 1.3 is built beside 1.0 |
 | `make handoff` | the views of every release, 1.3's in `build/narrow/handoff` |
 
-`make help` lists the other targets. CI runs `bash .ci/run`, which places
-releases 1.0 and 1.3 and runs their equivalence, early sign-off and
-floorplan checks; release 1.2's placed checks run in `make rel12-checks`.
+`make help` lists the other targets. CI runs `bash .ci/run`, which runs
+the function benches of releases 1.0 and 1.1, places releases 1.0 and 1.3
+and runs their equivalence, early sign-off and floorplan checks, in three
+groups side by side (15.4 minutes for a clean clone of commit 8cf90d3, in
+the record of runs r34 to r37); release 1.2's placed checks run in `make rel12-checks`.
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Yosys, Verilator, Python 3 and the machine's `signoff` command, which is the
