@@ -59,7 +59,7 @@ but the timing of the macro changes, and two changes reach the chip:
      - 257.8, 196.1 and 163.2 ps
      - sign-off ``clocks``
    * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.67 ps at SS
+     - 636 of 636 port arcs compared at each corner, within 0.67 ps at SS, 0.47 ps at TT and 0.40 ps at FF (TT and FF from the reports of run r36)
      - ``make rel12-checks`` (check-liberty)
    * - Hand-off trial, worst joined hold
      - 61.6 ps at FF (``scan_out[6]`` into the next copy's ``scan_in[6]``)
@@ -135,7 +135,7 @@ hold other flops in another order, with the same lengths.
      - 236.7, 179.4 and 149.0 ps
      - sign-off ``clocks``
    * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.86 ps at SS
+     - 636 of 636 port arcs compared at each corner, within 0.86 ps at SS, 0.50 ps at TT and 0.40 ps at FF
      - ``make narrow-checks`` (check-liberty)
    * - Stacked pair, packet paths at SS
      - 3,187.5 ps of setup margin in the 4 ns period, 217.6 ps of hold

@@ -185,7 +185,7 @@ release 1.1 and release 1.0's in r15: release 1.0.
      - sign-off ir
    * - Liberty models SS, TT, FF
      - every port arc within 5 ps
-     - 636 of 636 arcs compared at each corner, none beyond 5 ps; worst 0.67 ps (SS)
+     - 636 of 636 arcs compared at each corner, none beyond 5 ps; worst 0.67 ps (SS), and 0.47 ps (TT) and 0.40 ps (FF) in r36
      - ``make rel12-checks`` (check-liberty)
    * - Stacked pair
      - north pins meet south twins, straps repeat
@@ -371,7 +371,11 @@ which plants its eight faults. Release 1.3's figures:
   SS 18.94 mW under full load and 0.79 mW idle, 4.2%,
 - insertion delay at SS 265.6 ps at most, the SRAM clock pins 41.5 to 50.2
   ps ahead of the register mean of 234.9 ps,
-- static IR drop 1.08% (7.6 mV), routed wire length 229,793 um.
+- static IR drop 1.08% (7.6 mV), routed wire length 229,793 um,
+- Liberty models with 636 of 636 port arcs within 0.86, 0.50 and 0.40 ps of
+  the routed macro at SS, TT and FF, and a column of four copies with 84 of
+  84 joined paths timed at each corner in both modes, worst hold 76.8 ps at
+  FF.
 
 Beside release 1.2, and what release 1.3 leaves open, are in the record of
 runs r34 to r37 (section Release 1.2 against release 1.3) and in the README.

@@ -344,6 +344,69 @@ expected 270 to 290 ps. The hold cells, 550, came above the expected 250 to
 on scan links across clock branches, where the plan had counted endpoints
 under the new margins on release 1.2's layout rather than the derivative's.
 
+Hand-off checks of r36 at each corner
+-------------------------------------
+
+The lines above give the hand-off checks' verdicts and release 1.3's SS
+figures. The per-corner figures of every release were read afterwards from
+the reports and log that r36 left in its clone (``check_liberty.txt`` in
+each release's views folder, and the stack and hand-off trial lines of the
+``make signoff`` log). Nothing was run again for them.
+
+.. code-block:: text
+
+   release 1.1, build/eco1/views/check_liberty.txt
+   ss: 636 of the model's 636 port arcs compared (608 in func, 28 more in shift), 0 in no mode
+   ss shift: 636 arcs compared, 0 over 5 ps, worst -0.70 ps at scan_out[3] late fall clk
+   tt shift: 636 arcs compared, 0 over 5 ps, worst -0.33 ps at pkt_out_end late rise mgmt_clk
+   ff shift: 636 arcs compared, 0 over 5 ps, worst -0.25 ps at pkt_out_end late rise mgmt_clk
+
+   release 1.2, build/rel12/views/check_liberty.txt
+   ss shift: 636 arcs compared, 0 over 5 ps, worst -0.67 ps at dec_error[6] late rise clk
+   tt shift: 636 arcs compared, 0 over 5 ps, worst -0.47 ps at dec_error[26] late rise clk
+   ff shift: 636 arcs compared, 0 over 5 ps, worst -0.40 ps at dec_error[6] late rise clk
+
+   release 1.3, build/narrow/views/check_liberty.txt
+   ss shift: 636 arcs compared, 0 over 5 ps, worst +0.86 ps at mgmt_rst_n setup rise mgmt_clk
+   tt shift: 636 arcs compared, 0 over 5 ps, worst +0.50 ps at mgmt_rst_n setup rise mgmt_clk
+   ff shift: 636 arcs compared, 0 over 5 ps, worst -0.40 ps at dec_error[2] late fall clk
+
+Each corner's report of each release compares 636 of the model's 636 port
+arcs (608 in the functional mode and 28 more in shift mode). The shift line
+of a corner covers the functional arcs too, and its worst is the corner's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r36)
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - stacked pair: pins, M9 straps, M8 pitch
+     - 28 of 28, 19 of 19, kept
+     - 28 of 28, 19 of 19, kept
+     - 28 of 28, 15 of 15, kept
+   * - stacked pair: packet setup margin in 4 ns, SS
+     - 3,306.2 ps
+     - 3,279.6 ps
+     - 3,187.5 ps
+   * - stacked pair: packet hold, SS / TT / FF
+     - 180.8 / 120.1 / 81.3 ps
+     - 203.0 / 130.2 / 88.0 ps
+     - 217.6 / 144.8 / 100.7 ps
+   * - column of four: joined paths timed at each corner and mode
+     - 84 of 84
+     - 84 of 84
+     - 84 of 84
+   * - column of four: worst joined hold, SS / TT / FF
+     - 180.8 / 116.0 / 79.1 ps
+     - 152.2 / 94.7 / 61.6 ps
+     - 170.1 / 112.8 / 76.8 ps
+
+Release 1.2's worst SS arc of 0.67 ps and worst column hold of 61.6 ps at
+FF are the figures that the integration notes give for r32, and release
+1.1's worst SS arc of 0.70 ps equals r22's.
+
 r37: the release bars on releases 1.3 and 1.2
 ---------------------------------------------
 

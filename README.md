@@ -9,9 +9,11 @@ decisions and five 8-bit errors east. A 16-bit packet stream on a 250 MHz
 management clock carries configuration and status and passes from north to
 south, so four macros stack in a column. The macro is hardened flat on
 ASAP7 with eight fakeram7_128x64 SRAMs. It exists in two slots. The
-released slot of 197.91 by 97.2 um is served by releases 1.0 to 1.2. The
-narrow slot, at most 150 um wide, is served by release 1.3, a derivative
-with release 1.1's function in an outline of 148.122 by 129.6 um.
+released slot of 197.91 by 97.2 um is served by release 1.1, which is
+signed off, and release 1.2, laid out anew for it, is an open candidate.
+The narrow slot, at most 150 um wide, is served by release 1.3, a
+derivative with release 1.1's function in an outline of 148.122 by 129.6
+um.
 
 ![Routed layout](doc/layout.png)
 
@@ -33,44 +35,69 @@ each release changed, and the runs and commits that built it, are given in
 
 ## Targets
 
+Every target of the specification is in each slot's table, with the checks
+that the macro's integration depends on. Each figure names its run. Commits
+after 3b3cdd0 change records, documents and CI only (`git diff --stat
+3b3cdd0` lists `.ci/run`, `README.md`, `doc/` and `runs/`), so the figures
+hold for the commit of this README.
+
 ### Released slot
 
-Release 1.2's figures from run r32, with release 1.1's from run r22 in
-parentheses where release 1.2 set out to change them.
+Release 1.2's figures, with release 1.1's in parentheses where release 1.2
+changed them. Run r32 built release 1.2 from a clean clone of commit
+a6aeed7, and run r22 built release 1.1 from a clean clone of commit 3c13bee.
+Run r36 rebuilt releases 1.0 to 1.2 from a clean clone of commit 3b3cdd0
+with their recorded sign-off figures unchanged, and the rows that name r36
+take their figures from its reports. r32's figures are in the records
+r32: release 1.2 and r34 to r37 (section Release 1.2 against release 1.3),
+release 1.1's in r22: release 1.1 and r29 to r31, and r36's in r34 to r37.
 
-| Target | Limit or goal | Measured | Checked by |
-|---|---|---|---|
-| Setup | slack >= 0 at SS, TT, FF | functional mode +24.2 ps SS (1.1: +27.4 ps), +211.8 ps TT, +271.4 ps FF, shift mode +302.3 ps SS | sign-off slack |
-| Hold, both modes | slack >= 0 | +6.9 ps FF (1.1: +9.3 ps), +16.1 ps TT, +31.8 ps SS | sign-off slack |
-| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2 | sign-off goals, frozen |
-| Insertion delay, SS with OCV | at most 350 ps | 287.3 ps (1.1: 243.7 ps) | `make rel12-checks` (insertion) |
-| Hold cells | at most 935 | 144 (1.1: 3,741) | `make rel12-checks` (hold-cells) |
-| Standard-cell area | at most 7,570 um2 | 7,429.4 um2 (1.1: 7,722.6 um2) | sign-off goals |
-| Workload power at TT | at most 47.0 mW | 47.39 mW, missed, an estimate (1.1: 48.06 mW) | sign-off goals, power |
-| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW, idle at most 15% | 18.88 and 0.82 mW, 4.3% (1.1: 20.10 and 1.22 mW) | `make rel12-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.11% (7.8 mV) | sign-off ir |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | sign-off bench |
+| Target | Limit or goal | Measured | Run | Checked by |
+|---|---|---|---|---|
+| Setup, both modes | slack >= 0 at SS, TT, FF; release 1.2's goal 20 ps | functional mode +24.2 ps SS (1.1: +27.4 ps), +211.8 ps TT, +271.4 ps FF, shift mode +302.3 ps SS | r32 (r22) | sign-off slack, goals |
+| Hold, both modes | slack >= 0 | +6.9 ps FF (1.1: +9.3 ps), +16.1 ps TT, +31.8 ps SS | r32 (r22) | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 287.3 ps (1.1: 243.7 ps) | r32 (r22) | `make rel12-checks` (insertion) |
+| SLVT share of cells | at most 32% | 4.7%, 2,343 of 49,375, with LVT 23.1% and RVT 72.2% (1.1: 8.5%, 4,455 of 52,575, LVT 39.7%, RVT 51.8%) | r32 (r22) | `make rel12-checks` (slvt-share) |
+| Standard-cell idle power, SS | at most 15% of full load | 4.3%, 0.82 of 18.88 mW (1.1: 6.1%, 1.22 of 20.10 mW) | r32 (r22) | `make rel12-checks` (idle-ratio) |
+| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.88 and 0.82 mW | r32 | `make rel12-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.11% (7.8 mV) | r32 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.67 ps SS, 0.47 ps TT, 0.40 ps FF (1.1: 0.70, 0.33, 0.25 ps) | r36 (r36) | `make rel12-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 19 of 19 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 61.6 ps FF (1.1: 79.1 ps) | r36 (r36) | `make rel12-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed; other flops and order than release 1.1's | r32 | `make rel12-checks` (scan-shift, scan-links) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,375 routed, 46,116 synthesized (1.1: 52,575 routed) | r32 (r22) | sign-off size, `make rel12-checks` (area-classes) |
+| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2 | r32 | sign-off goals, frozen |
+| Hold cells | at most 935 | 144 (1.1: 3,741) | r32 (r22) | `make rel12-checks` (hold-cells) |
+| Standard-cell area | at most 7,570 um2 | 7,429.4 um2 (1.1: 7,722.6 um2) | r32 (r22) | sign-off goals |
+| Workload power at TT | at most 47.0 mW | 47.39 mW, missed, an estimate (1.1: 48.06 mW) | r32 (r22) | sign-off goals, power |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r32 | sign-off bench |
 
 The other figures of release 1.2 are in Release history, section
-Release 1.2.
+Release 1.2, and the per-corner hand-off figures of r36 in the record of
+runs r34 to r37.
 
 ### Narrow slot
 
-Release 1.3's figures from run r36 (commit 3b3cdd0), the release run from a
-clean clone; r35 in the working tree gave the same figures.
+Release 1.3's figures from run r36, the release run from a clean clone of
+commit 3b3cdd0. r35 in the working tree gave the same sign-off figures.
 
-| Target | Limit or goal | Measured | Checked by |
-|---|---|---|---|
-| Setup | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.9 ps SS, +263.7 ps TT, +311.5 ps FF, shift mode +306.0 ps SS | sign-off slack, goals |
-| Hold, both modes | slack >= 0 | +11.3 ps FF, +22.7 ps TT, +37.7 ps SS | sign-off slack |
-| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | `make narrow-check-floorplan`, sign-off goals |
-| Insertion delay, SS with OCV | at most 350 ps | 265.6 ps, SRAM clock pins 41.5 to 50.2 ps ahead of the register mean | `make narrow-checks` (insertion, sram-lead) |
-| Hold cells | at most 935 | 550 | `make narrow-checks` (hold-cells) |
-| Standard-cell area | at most 7,570 um2 | 7,462.3 um2 | sign-off goals |
-| Workload power at TT | at most 47.6 mW | 47.42 mW, an estimate | sign-off goals, power |
-| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW, idle at most 15% | 18.94 and 0.79 mW, 4.2% | `make narrow-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.08% (7.6 mV) | sign-off ir |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | sign-off bench |
+| Target | Limit or goal | Measured | Run | Checked by |
+|---|---|---|---|---|
+| Setup, both modes | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.9 ps SS, +263.7 ps TT, +311.5 ps FF, shift mode +306.0 ps SS | r36 | sign-off slack, goals |
+| Hold, both modes | slack >= 0 | +11.3 ps FF, +22.7 ps TT, +37.7 ps SS | r36 | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 265.6 ps, SRAM clock pins 41.5 to 50.2 ps ahead of the register mean | r36 | `make narrow-checks` (insertion, sram-lead) |
+| SLVT share of cells | at most 32% | 4.5%, 2,211 of 49,677, with LVT 22.7% and RVT 72.8% | r36 | `make narrow-checks` (slvt-share) |
+| Standard-cell idle power, SS | at most 15% of full load | 4.2%, 0.79 of 18.94 mW | r36 | `make narrow-checks` (idle-ratio) |
+| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.94 and 0.79 mW | r36 | `make narrow-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.08% (7.6 mV) | r36 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.86 ps SS, 0.50 ps TT, 0.40 ps FF | r36 | `make narrow-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 15 of 15 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 76.8 ps FF | r36 | `make narrow-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed | r36 | `make narrow-checks` (scan-shift, scan-links) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,677 routed, 46,116 synthesized | r36 | sign-off size, `make narrow-checks` (area-classes) |
+| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | r36 | `make narrow-check-floorplan`, sign-off goals |
+| Hold cells | at most 935 | 550 | r36 | `make narrow-checks` (hold-cells) |
+| Standard-cell area | at most 7,570 um2 | 7,462.3 um2 | r36 | sign-off goals |
+| Workload power at TT | at most 47.6 mW | 47.42 mW, an estimate | r36 | sign-off goals, power |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r36 | sign-off bench |
 
 ## What is open
 
