@@ -152,7 +152,11 @@ foreach rewire $eco_rewires {
     error "eco: released cell $name is missing"
   }
   set iterm [$inst findITerm $pin]
-  lappend swept_from [$iterm getNet]
+  # by name, since several changed inputs may leave the same net, and the
+  # sweep of one may remove the net of another
+  if { [$iterm getNet] ne "NULL" && [lsearch -exact $swept_from [[$iterm getNet] getName]] < 0 } {
+    lappend swept_from [[$iterm getNet] getName]
+  }
   $iterm disconnect
   $iterm connect [patch_net $ref]
 }
@@ -162,8 +166,9 @@ proc is_logic { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [[$inst getMaster] getType] eq "CORE" && ![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] }]
 }
-proc sweep { net } {
+proc sweep { name } {
   global block removed_cells
+  set net [$block findNet $name]
   if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
     return
   }
@@ -193,8 +198,9 @@ proc sweep { net } {
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-        lappend inputs [$iterm getNet]
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}
+           && [lsearch -exact $inputs [[$iterm getNet] getName]] < 0 } {
+        lappend inputs [[$iterm getNet] getName]
       }
     }
     lappend removed_cells [$inst getName]
