@@ -1,11 +1,17 @@
-# Release 1.1: the estimate clip counter, an ECO on the 1.0 database. The
-# 1.0 sources stay as released; make copies them under build/eco1/src and
-# applies the patches in eco/ to the copy.
+# Release 1.1: the estimate clip counter and the domain bridge's repair, an
+# ECO on the 1.0 database. The 1.0 sources stay as released; make copies them
+# under build/eco1/src and applies to the copy the patches in eco/ (the clip
+# counter), then those in eco_bridge/ (the bridge holds its acknowledge and
+# capture register through a compute reset; the bench's status scoreboard
+# makes the cleared snapshots current only when a reset ends). The scenarios
+# tests/cases/NAME.eco run only on the patched sources, which get them as
+# NAME.json; the 1.0 model's vector check takes every NAME.json as its own.
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco_bridge/*.patch))
 ECO1_CASES := $(sort $(wildcard eco/cases/*.json))
+ECO1_OWN_CASES := $(sort $(wildcard tests/cases/*.eco))
 # settings of the ECO's layout stage: how far a new register may reach for a
 # scan chain, in um, the setup slack in ps of a register whose output a scan
 # link may extend, the setup margin of the new paths, in ps, as the released
@@ -16,7 +22,7 @@ ECO_SCAN_SLACK ?= 150
 ECO_SETUP_MARGIN ?= 20
 ECO_ARRIVAL_LIMIT ?= 10
 
-ECO1_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py) $(wildcard tests/cases/*.json) $(ECO1_PATCHES) $(ECO1_CASES)
+ECO1_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py) $(wildcard tests/cases/*.json) $(ECO1_PATCHES) $(ECO1_CASES) $(ECO1_OWN_CASES)
 
 .PHONY: eco1-sources
 
@@ -27,6 +33,7 @@ $(ECO1_SRC)/applied: $(call content,$(ECO1_INPUTS))
 	mkdir -p $(ECO1_SRC)/tests/cases
 	cp -r rtl tb model $(ECO1_SRC)/
 	cp tests/cases/*.json $(ECO1_CASES) $(ECO1_SRC)/tests/cases/
+	for case in $(ECO1_OWN_CASES); do cp $$case $(ECO1_SRC)/tests/cases/$$(basename $$case .eco).json; done
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -s -N -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
@@ -105,3 +112,26 @@ eco1-handoff: eco1-final
 .PHONY: eco1-layout-image
 eco1-layout-image: eco1-final
 	$(MAKE) --no-print-directory layout-image $(ECO1_CHECK_VARS) ECO1_VIEWS=1
+
+# the status read swept by a compute reset (tests/cases/bridge_reset.eco),
+# the project's bench on the patched sources in a four-state run; sign-off runs
+# the same case as an extra bench
+ECO1_BRIDGE_DIR := $(ECO1_DIR)/bridge_reset
+ECO1_BRIDGE_LOG := $(ECO1_BRIDGE_DIR)/sim.log
+ECO1_BRIDGE_SOURCES ?= $(ECO1_SRC)
+
+.PHONY: eco1-bridge-reset
+eco1-bridge-reset: eco1-sources
+	@mkdir -p $(ECO1_BRIDGE_DIR)
+	@rm -f $(ECO1_BRIDGE_LOG)
+	@printf '%s\n' $(abspath $(addprefix $(ECO1_BRIDGE_SOURCES)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+		$(CHECK_MODELS) $(ECO1_BRIDGE_SOURCES)/tb/portia_blw_tb.sv) > $(ECO1_BRIDGE_DIR)/files.f
+	@$(SIMULATE) sim-four-state SIM_FILES=$(ECO1_BRIDGE_DIR)/files.f SIM_TOP=portia_blw_tb \
+		SIM_LOG=$(ECO1_BRIDGE_LOG) SIM_THREADS=4 SIM_ARGS=+test=bridge_reset
+	@if grep -qx "sim: finished, exit 0" $(ECO1_BRIDGE_LOG) && grep -qx "BENCH PASS" $(ECO1_BRIDGE_LOG) \
+	    && ! grep -q "BENCH FAIL" $(ECO1_BRIDGE_LOG); then \
+	  grep -h "^run bridge_reset" $(ECO1_BRIDGE_LOG); echo "eco1-bridge-reset: BENCH PASS"; \
+	else \
+	  grep -h "BENCH\|^run \|FAIL\|^sim: " $(ECO1_BRIDGE_LOG) | head -20; \
+	  echo "eco1-bridge-reset: failed, see $(ECO1_BRIDGE_LOG)"; exit 1; \
+	fi

@@ -18,6 +18,15 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
 
+# the status read swept by a compute reset, on the patched bench: the only
+# answers allowed are OK with the snapshot captured before the reset and
+# UNAVAILABLE with data 0
+[[extra_bench]]
+top = "portia_blw_tb"
+files = ["build/eco1/src/tb/portia_blw_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bridge_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -50,7 +59,7 @@ reason = "the management side takes the compute reset as a level through a two-f
 scheme = "synchroniser"
 from = ["u_domain_bridge.request", "u_domain_bridge.link_ready", "u_domain_bridge.ack"]
 gated_by = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_mgmt_reset_sync.stage2"]
-reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers, each reset by the reset of its own domain"
+reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers; the acknowledge's is reset by the management reset, and the compute reset leaves the other two running"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,18 +77,21 @@ reason = "the capture register is loaded before the acknowledge toggles, and the
 start = "build/flow/results/asap7/portia_blw/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the old cones of the changed status decode, read mux and capture register,
-  # which drive nothing once the new cones are in; from reports/5_4_eco1.rpt
+  # the old cones of the changed status decode, read mux, capture register,
+  # acknowledge and link-ready synchronizer, which drive nothing once the new
+  # cones are in; from reports/5_4_eco1.rpt
   "_054782_", "_054844_", "_054845_", "_054846_", "_055113_", "_055116_",
-  "_055117_", "_055118_", "_055141_", "_055142_", "_062785_", "_062786_",
+  "_055117_", "_055118_", "_055141_", "_055142_", "_062783_", "_062784_",
+  "_062785_", "_062786_", "_062787_", "_062788_", "_062789_", "_062790_",
   "_062791_", "_062792_", "_062793_", "_062794_", "_062795_", "_062796_",
-  "_062797_", "_062798_", "_062800_", "_062801_", "_062802_", "_062803_",
-  "_062804_", "_062805_", "_062806_", "_062807_", "_062808_", "_062809_",
-  "_062810_", "_062811_", "_062812_", "_062813_", "_062814_", "_062815_",
-  "_062816_", "_062817_", "_062818_", "_062819_", "_062820_", "_062821_",
-  "_062822_", "_062823_", "_062824_", "_062825_", "_062826_", "_062827_",
-  "_062828_", "_062829_", "_062830_", "_062831_", "_063360_", "_063442_",
-  "_063450_", "_063459_", "_063460_", "_072652_", "_072653_",
+  "_062797_", "_062798_", "_062799_", "_062800_", "_062801_", "_062802_",
+  "_062803_", "_062804_", "_062805_", "_062806_", "_062807_", "_062808_",
+  "_062809_", "_062810_", "_062811_", "_062812_", "_062813_", "_062814_",
+  "_062815_", "_062816_", "_062817_", "_062818_", "_062819_", "_062820_",
+  "_062821_", "_062822_", "_062823_", "_062824_", "_062825_", "_062826_",
+  "_062827_", "_062828_", "_062829_", "_062830_", "_062831_", "_062924_",
+  "_063221_", "_063222_", "_063224_", "_063360_", "_063442_", "_063450_",
+  "_063459_", "_063460_", "_072652_", "_072653_",
   # the new registers: the clip count on the snapshots' clock gates and the
   # per-edge clip flag on a leaf net of the root gate's tree
   "u_far_tail.u_config.clip_count[0]$_SDFFE_PP0P_", "u_far_tail.u_config.clip_count[10]$_SDFFE_PP0P_",

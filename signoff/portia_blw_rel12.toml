@@ -21,6 +21,15 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
 
+# the status read swept by a compute reset, on the patched bench: the only
+# answers allowed are OK with the snapshot captured before the reset and
+# UNAVAILABLE with data 0
+[[extra_bench]]
+top = "portia_blw_tb"
+files = ["build/eco1/src/tb/portia_blw_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bridge_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,7 +62,7 @@ reason = "the management side takes the compute reset as a level through a two-f
 scheme = "synchroniser"
 from = ["u_domain_bridge.request", "u_domain_bridge.link_ready", "u_domain_bridge.ack"]
 gated_by = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_mgmt_reset_sync.stage2"]
-reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers, each reset by the reset of its own domain"
+reason = "request and acknowledge toggles and the link-ready level cross through two-flop synchronizers; the acknowledge's is reset by the management reset, and the compute reset leaves the other two running"
 
 [[crossing]]
 scheme = "qualified"
