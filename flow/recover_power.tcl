@@ -477,6 +477,104 @@ foreach from {SL L} {
   }
 }
 
+# A swap can slow a driver past its loads' slew limit, which no floor sees.
+# While the count of slew, capacitance or fanout violations stands above the
+# start's, the swapped cells that drive a violating pin's net, or own the
+# violating output, take their first masters back; where none of those was
+# swapped, the swapped drivers one level before them do.
+proc limits_now {} {
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+proc limits_rose { now } {
+  foreach old $::limits_before new $now {
+    if { $new > $old } {
+      return 1
+    }
+  }
+  return 0
+}
+proc violating_pins {} {
+  set names {}
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    with_output_to_variable text { report_check_types $check -violators }
+    foreach line [split $text "\n"] {
+      if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+proc swapped_now { name } {
+  expr { [info exists ::original($name)] && [[$::db_inst($name) getMaster] getName] ne $::original($name) }
+}
+proc drivers_of_net { net } {
+  set drivers {}
+  foreach other [get_pins -quiet -of_objects $net] {
+    if { [get_property $other direction] eq "output" } {
+      lappend drivers [get_full_name [$other instance]]
+    }
+  }
+  return $drivers
+}
+proc limit_drivers { names } {
+  set drivers {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin eq "" } {
+      error "the limit report names $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      lappend drivers {*}[drivers_of_net $net]
+    }
+    if { [get_pins -quiet $name] ne "" && [get_property $pin direction] eq "output" } {
+      lappend drivers [get_full_name [$pin instance]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set limit_undone 0
+set limit_steps 0
+while { [limits_rose [limits_now]] } {
+  set pins [violating_pins]
+  if { [llength $pins] == 0 } {
+    error "limit violations went from $limits_before to [limits_now], and the report names no pin"
+  }
+  set drivers [limit_drivers $pins]
+  set back {}
+  foreach name $drivers {
+    if { [swapped_now $name] } {
+      lappend back $name
+    }
+  }
+  if { [llength $back] == 0 } {
+    set inputs {}
+    foreach name $drivers {
+      foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+        lappend inputs [get_full_name $pin]
+      }
+    }
+    foreach name [limit_drivers $inputs] {
+      if { [swapped_now $name] } {
+        lappend back $name
+      }
+    }
+  }
+  if { [llength $back] == 0 } {
+    break
+  }
+  foreach name $back {
+    swap_to $name $original($name)
+    incr limit_undone
+  }
+  incr limit_steps
+}
+puts "flow: recover took back $limit_undone swaps in $limit_steps steps for slew, capacitance and fanout limits"
+
 # per-mode slacks of the swapped cells after and before
 proc pin_slacks { pin scene } {
   with_output_to_variable text { report_slack -scene $scene -digits 3 $pin }

@@ -23,6 +23,12 @@ REL12_HOLD_MARGIN_CTS ?= 5
 REL12_HOLD_MARGIN_GRT ?= 8
 REL12_HOLD_MARGIN_ECO ?= 8
 
+# setup margin of the routed ECO, in ps of its own extraction: on the netlist
+# with the bridge's repair (run r38) the routed ECO left the worst endpoint at
+# +11.3 ps there, under the release's 20 ps goal, as release 1.3's had in run
+# r34 before it took the same margin
+REL12_SETUP_MARGIN_ECO ?= 20
+
 # stages of release 1.2's own
 REL12_CTS_INPUTS ?= flow/scan_restitch.tcl
 REL12_RECOVER_SCRIPT ?= flow/recover_power.tcl
