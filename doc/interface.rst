@@ -130,8 +130,10 @@ Ports
      - scan chain outputs
 
 A word moves at a rising edge of ``mgmt_clk`` at which both ``valid`` and
-``ready`` are high. ``pkt_in_ready`` and every ``pkt_out`` signal come straight
-from registers, so no combinational path runs through the macro.
+``ready`` are high. The node above may lower ``pkt_in_valid`` before its word
+is accepted. A word on ``pkt_out`` is held unchanged until it is accepted or a
+management reset drops it. ``pkt_in_ready`` and every ``pkt_out`` signal come
+straight from registers, so no combinational path runs through the macro.
 
 Timing at the ports
 -------------------
@@ -198,7 +200,7 @@ boundary, and are read through the domain bridge.
      - STATE
      - read
      - 0
-     - 0 adaptation allowed (active configuration), 1 sleeping (root gate closed, read live)
+     - 0 adaptation allowed (active configuration), 1 sleeping (root gate closed, read live); 15:2 read 0
    * - 0x11
      - FRAMES
      - read
@@ -258,6 +260,8 @@ Where requests meet
      - answered from the snapshots, which hold their last values; STATE bit 1 reads 1
    * - Status read while the compute domain is in reset, or waiting when the reset is seen
      - UNAVAILABLE, data 0
+   * - Compute reset during a status transfer
+     - OK with the snapshot captured before the reset, or UNAVAILABLE, data 0 (release 1.1 and later; release 1.0 may answer OK with 0)
    * - Write while the compute domain is in reset
      - updates the management register; sent when the reset ends
    * - Configuration captured in the same frame as another
@@ -300,7 +304,7 @@ part of this page are:
    * - Registers, clamping and ERROR answers
      - ``packets``, ``random`` (every STEP bound and values above it)
    * - Where requests meet
-     - ``packets``, ``reset_core``, ``reset_mgmt``, ``sleep``
+     - ``packets``, ``reset_core``, ``reset_mgmt``, ``sleep``; from release 1.1 ``bridge_reset`` (a compute reset swept across a status read, run r38)
    * - Forwarding
      - ``packets``, ``workload``, ``sleep``
    * - Back-pressure on ``pkt_out_ready``

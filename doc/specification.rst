@@ -88,6 +88,13 @@ state by one LSB: ``mu`` is 0 to 8 for ``G``, ``B`` and the near taps, and 0 to
 9 for the far taps, whose regressor is even when its four groups are valid. The STEP register stores larger
 values as the bound.
 
+This specification defines the loops' arithmetic bit for bit, and promises
+no convergence: it rates the canceller for no range of wander or of STEP
+values and gives no time to converge from reset. For some wander and step
+sizes the loops make the decisions worse than a slicer without
+cancellation, and choosing STEP for a channel is left to the user of the
+macro.
+
 Cycle numbering
 ---------------
 
@@ -139,7 +146,7 @@ Gain and DFE-tap adaptation
 
 The states ``GS`` and ``BS`` (21 bits) are updated at edge ``m + 4`` from group
 ``m`` when ``V_m = 1`` and adaptation of that loop is enabled in cycle
-``m + 3``:
+``m + 3``, with the step sizes of the active configuration in cycle ``m + 3``:
 
 - ``GS = sat_21(GS + sum_i sgn(e_i) * sgn(a(d_i)) * ((abs(a(d_i)) << 8) >> mu_g))``
 - ``BS = sat_21(BS + sum_i sgn(e_i) * sgn(a(dp_i)) * ((abs(a(dp_i)) << 8) >> mu_b))``
@@ -163,7 +170,8 @@ after edge ``j + 4`` is therefore the sum of ``c_k * s(j - k)``, each product
 formed with the tap value of the cycle in which its decision sum was newest.
 
 Tap ``k`` is updated at edge ``m + 5`` from group ``m`` when ``V_m = 1`` and
-near adaptation is enabled in cycle ``m + 4``:
+near adaptation is enabled in cycle ``m + 4``, with the step size of the
+active configuration in cycle ``m + 4``:
 
 ``CS_k = sat_24(CS_k + sgn(E5(m)) * sgn(r) * ((abs(r) << 8) >> mu_n))``,
 with ``r = s(m - 5 - k)``,
@@ -238,7 +246,7 @@ loaded with ``F(p)`` at the first edge of frame ``p + 1`` and is 0 until the
 first edge of frame 1.
 
 The write-back of pass ``q`` updates every tap when far adaptation is enabled
-and allowed in frame ``q``:
+and allowed in frame ``q``, with the step size of frame ``q``:
 
 ``f(t, e) = sat_24(f(t, e) + sgn(E_q) * sgn(r) * ((abs(r) << 8) >> mu_f))``,
 with ``r = H_(q-2)(t, e)``,
@@ -296,7 +304,9 @@ The idle controller sits ahead of the root clock gate and samples
 ``eq_idle_req`` at every edge of ``clk``. Its count is the number of
 consecutive edges, up to and including the latest, at which the request was
 high, saturating at 5. The root gate passes the next edge of ``clk`` while the
-count is at most 4, and always while the compute domain is in reset.
+count is at most 4, and always while the compute domain is in reset. A compute
+reset clears the count. With the request held high across the end of a
+reset, edges 0 to 4 therefore pass the root gate and it closes after them.
 
 When the request is first sampled high at edge ``r``, the gate passes edges
 ``r + 1`` to ``r + 4`` and stops from ``r + 5``. Group ``r - 1``, the last
@@ -313,17 +323,23 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized by two flops in
-their own domain. Every register has a synchronous reset, because no ASAP7
-scan flip-flop has an asynchronous one.
+their own domain. A register that is reset is reset synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset. Registers that are loaded
+before they are read, such as the packet node's word registers and the domain
+bridge's transfer, capture and status data registers, are not reset, and
+neither are the bridge's request toggle and the synchronizers of its compute
+half (section Domain bridge).
 
 Compute reset (``rst_n`` low)
   The root gate is forced open for the whole reset, so every compute register
   is reset even while the port sleeps. The datapath, taps and estimate return
   to their reset values, ``dec_valid`` is low, the far tail runs its clearing
   pass in frame -1, and the active configuration returns to its reset values
-  with adaptation not allowed. The management registers keep their values. A
-  status read that is waiting when the management side sees the reset, or that
-  arrives during the reset, is answered at once with status UNAVAILABLE. A
+  with adaptation not allowed. The management registers and the bridge's
+  capture register keep their values, and the bridge's acknowledge changes
+  only as section Domain bridge says. A status read
+  that is waiting when the management side sees the reset, or that arrives
+  during the reset, is answered at once with status UNAVAILABLE. A
   write during the reset updates only the management register. When the reset
   ends, the management side realigns the bridge and sends the configuration
   again, and the datapath adapts from the first frame boundary after it
@@ -403,15 +419,16 @@ and the status filled in, followed by the data word:
      - ERROR
      - 0 in every word after the header
 
-A response always has the length of its request. While the node receives a
+A response has the length of its request up to 65,536 words, and a longer
+request is answered with 65,536 words. While the node receives a
 request for itself, waits on the compute domain or sends a response, it
 accepts no other word, so words leave in the order in which they arrived.
 
 Malformed traffic is handled as follows. A word without ``start`` outside a
 packet is accepted and dropped. A ``start`` inside a request for this node
 cancels that request without effect or response, and begins a new packet. A
-``start`` inside a forwarded packet is forwarded with the words that follow;
-the node downstream applies the same rule.
+``start`` inside a forwarded packet is forwarded unchanged, as a data word of
+that packet, which ends at its end word.
 
 Domain bridge
 -------------
@@ -422,23 +439,36 @@ compute half holds the synchronizers, the acknowledge toggle, the
 configuration copy and the status capture register. The compute half is
 clocked ahead of the root gate, so transfers complete while the port sleeps.
 Its synchronizers and acknowledge logic run on the free clock. Only the
-configuration copy and the capture register sit behind a clock gate of their
-own, opened by the synchronized request or by the compute reset.
+configuration copy and the capture register sit behind clock gates of their
+own: the copy's opens on the synchronized request of a configuration transfer
+or in the compute reset, the capture register's on the synchronized request of
+a status transfer alone.
 
 A transfer is idle when request and acknowledge are equal. To start one the
 management half loads the transfer register and toggles the request, and the
 data stays stable until the acknowledge returns. The compute half acts on a
-request only while its synchronized link-ready level is high. A configuration
-transfer loads the copy and sets ``adapt_ok``. A status transfer captures the
-snapshot that the index selects. The compute half then toggles the
-acknowledge.
+request only while its synchronized link-ready level is high and it is out of
+reset. A configuration transfer loads the copy and sets ``adapt_ok``. A status
+transfer captures the snapshot that the index selects. The compute half
+toggles the acknowledge at the same edge.
+
+The acknowledge changes only to answer a request, and is held at 0 while the
+synchronized link-ready level is low, when the management half has ended
+every read; the realignment then takes it anew, and at power-up this gives
+it a value. The compute reset acts on neither the acknowledge nor the capture
+register, and the capture register is not reset. A status read therefore ends
+OK only on the acknowledge of its own transfer, with the snapshot captured
+for it, and the capture register holds that snapshot until the next status
+transfer, so it is still while the management half takes it.
 
 A write marks the configuration as pending, and a pending configuration is
 sent as soon as the bridge is idle, so writes never wait on the compute
 domain and only the latest values are sent. A status read waits until the
 bridge is idle and its own transfer has completed, unless the compute domain
 is in reset, in which case it ends at once as UNAVAILABLE, including a read
-that was already waiting when the reset was seen.
+that was already waiting when the reset was seen. A read whose snapshot was
+captured before a compute reset ends OK with that snapshot if its acknowledge
+is seen before the reset, and UNAVAILABLE otherwise.
 
 On a compute reset the management half lowers link-ready as soon as it sees
 the reset. When the reset ends and its synchronizer has settled, it sets the
@@ -452,8 +482,11 @@ Estimate clip count (release 1.1)
 Release 1.1 adds one status register, ESTIMATE_CLIPS at address 0x16 with
 status index 6, so that a cable fault or a wander beyond the canceller's
 range can be told apart from ordinary adaptation at link bring-up. It is made
-as an ECO on the release 1.0 database, and nothing else of the function and
-no port changes.
+as an ECO on the release 1.0 database. The same ECO makes the domain bridge
+as section Domain bridge describes it: release 1.0, kept as the ECO's base,
+clears the acknowledge and the capture register in a compute reset, so that
+a read caught by the reset can end OK with the cleared value. Nothing else of
+the function and no port changes.
 
 Gated edges are counted from 0 after each compute reset, as elsewhere in this
 document. At gated edge ``t`` the estimate register is loaded with

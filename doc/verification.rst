@@ -110,8 +110,12 @@ word whether it is forwarded, consumed or dropped, and predicts the output
 packets in order. A status read must return a value that the snapshot held
 at some ``clk`` edge between the acceptance of the request's end word and the
 start of its response, or UNAVAILABLE if the compute domain was in reset at
-some edge of that window. Every forwarded word must leave within three
-``mgmt_clk`` cycles when ``pkt_out_ready`` is high.
+some edge of that window. No snapshot is captured during a compute reset, so
+the bench of release 1.1 and later keeps the values from before a reset
+current through it and makes the cleared snapshots current only when it ends;
+release 1.0's bench makes them current from the reset's first edge. Every
+forwarded word must leave within three ``mgmt_clk`` cycles when
+``pkt_out_ready`` is high.
 
 Runs
 ----
@@ -153,12 +157,19 @@ survive, and each was studied:
   entry 4 uncleared by a reset. That entry leaves the line 49 gated edges
   after the reset, before near adaptation can start at the first frame
   boundary, so no output can show it.
-- Inverting the load condition of the bridge's ``status_data`` returns the
-  capture register one management cycle earlier. The two answers differ only
-  when a compute reset clears the capture register in the last management
-  cycle before the acknowledge is seen, and the specification accepts either
-  snapshot there, so no test can tell them apart. This is a listed weakness
-  of the specification, not of the testbench.
+- Inverting the load condition of the bridge's ``status_data`` makes it load
+  the capture register in every management cycle but the one in which a read
+  ends. In releases 1.1 to 1.3 the capture register loads with the
+  acknowledge toggle, at least two management cycles before the management
+  side sees the toggle, and holds still until the next status transfer, so
+  both loads take the same snapshot and no output can show the change; it
+  survived the draw of the release 1.1 configuration in run r38. In release
+  1.0 a compute reset clears the capture register, and the two answers differ
+  when it does so in the last management cycle before the acknowledge is
+  seen. That is the bridge fault that release 1.1 repairs (section Domain
+  bridge under a compute reset), and release 1.0's bench, whose scoreboard
+  makes the cleared snapshots current from the reset's first edge, accepts
+  both answers.
 
 Release 1.1
 -----------
@@ -215,6 +226,45 @@ reached 98.97% of lines and 97.41% of branches, and the mutant check caught
 28 of 30 over all modules and 19 of 20 in control logic. No mutant in the new
 logic survived in that draw. The survivors are the three 1.0 mutants above
 and their places have not changed.
+
+Domain bridge under a compute reset
+-----------------------------------
+
+Release 1.1 also repairs the domain bridge (specification, section Domain
+bridge). In release 1.0 a compute reset clears the capture register and the
+acknowledge, so a status read whose snapshot was captured just before the
+reset can end OK with the cleared value 0, and a read not yet answered can
+find the bridge idle on the cleared acknowledge. The repair is the patch
+``eco_bridge/rtl.patch``, applied after those of ``eco/``: the compute reset
+leaves the capture register and the acknowledge as they are, the
+acknowledge is held at 0 only while the synchronized link-ready level is low,
+and the compute half answers no request while it is in reset.
+``eco_bridge/tb.patch`` changes the bench's status scoreboard as section
+Management scoreboard describes.
+
+The case ``tests/cases/bridge_reset.eco``, a scenario written by
+``scripts/bridge_reset_case.py`` and copied into the patched sources as
+``bridge_reset.json``, sweeps a compute reset ``clk`` edge by
+``clk`` edge across the flight of a status read: 65 points, the reset
+starting 0 to 64 edges after the read of GAIN or FRAMES is offered, each
+after a frame boundary so that the snapshot is not zero, and each reset 96
+edges long, longer than the read's flight, so that the only answers allowed
+are OK with the snapshot captured before the reset and UNAVAILABLE with data
+0. It runs only on the patched sources: ``make eco1-bridge-reset`` runs it
+in the four-state simulator, and the sign-off configurations of releases 1.1
+to 1.3 run it as an extra bench, which counts for their coverage and mutant
+checks but not at a release. In run r38 it passed on the repaired RTL with
+29 of the 65 reads answered UNAVAILABLE. With the repaired bench on release
+1.1's RTL without the bridge patch it failed, eight reads of GAIN or FRAMES
+answered OK with 0; with the old scoreboard that unrepaired RTL passed.
+
+The second case of the fault, a read that finds the bridge idle on an
+acknowledge cleared by the reset before the management side sees the reset,
+cannot be seen in a simulation without delays: the synchronized reset
+reaches the management side no later than the cleared acknowledge there, and
+the bench may not reach inside the macro to delay either. The repair removes
+it by construction, since the acknowledge no longer changes in a compute
+reset while link-ready is high; no test shows it.
 
 Release 1.2
 -----------
