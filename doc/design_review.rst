@@ -86,12 +86,12 @@ Second review
    * - S1
      - If the bridge's request synchronizer sits behind a gate that the synchronized request opens, no edge ever reaches it and a status read waits forever. Enabling the gate from the raw request drives an ICG latch from an asynchronous signal.
      - serious
-     - The synchronizers and the acknowledge logic run on the free clock. Only the copy and capture registers are gated, the copy enabled by the synchronized request or by the compute reset, and the capture register by the synchronized request alone (by the compute reset too in release 1.0).
+     - The synchronizers and the acknowledge logic run on the free clock. Only the copy and capture registers are gated, the copy enabled by the synchronized request or by the compute reset, and the capture register by the synchronized request or while link-ready is low (by the compute reset in release 1.0).
      - ``test=sleep`` (reads while the root gate is closed), crossings check
    * - S2
      - A compute reset that begins while a status read waits leaves the read pending for the whole reset, or lets a cleared acknowledge look like an answer with good status.
      - serious
-     - A waiting read ends as UNAVAILABLE when the reset is seen. Link-ready drops, and request and acknowledge are realigned before the configuration is sent again. From release 1.1 a compute reset leaves the acknowledge and the capture register as they are, and the acknowledge is held at 0 only while link-ready is low, so a read ends OK only on its own acknowledge; release 1.0 clears both in the reset and can answer OK with 0 (specification, section Domain bridge).
+     - A waiting read ends as UNAVAILABLE when the reset is seen. Link-ready drops, and request and acknowledge are realigned before the configuration is sent again. From release 1.1 a compute reset leaves the acknowledge and the capture register as they are, and both are held at 0 only while link-ready is low, so a read ends OK only on its own acknowledge; release 1.0 clears both in the reset and can answer OK with 0 (specification, section Domain bridge).
      - ``test=reset_core``; from release 1.1 ``test=bridge_reset`` for a read whose snapshot was captured before the reset (run r38). A cleared acknowledge taken as an answer cannot be shown without delays in simulation; the repair removes it by construction (verification, section Domain bridge under a compute reset)
    * - S3
      - A management reset in the middle of a packet leaves its tail to be joined to another packet, and a cut write can take effect.

@@ -326,9 +326,10 @@ Both resets are asynchronous at the pins and are synchronized by two flops in
 their own domain. A register that is reset is reset synchronously, because no
 ASAP7 scan flip-flop has an asynchronous reset. Registers that are loaded
 before they are read, such as the packet node's word registers and the domain
-bridge's transfer, capture and status data registers, are not reset, and
-neither are the bridge's request toggle and the synchronizers of its compute
-half (section Domain bridge).
+bridge's transfer and status data registers, are not reset, and neither are
+the bridge's request toggle and the synchronizers of its compute half; the
+bridge's acknowledge and capture register are cleared by the link-ready
+level instead (section Domain bridge).
 
 Compute reset (``rst_n`` low)
   The root gate is forced open for the whole reset, so every compute register
@@ -442,7 +443,7 @@ Its synchronizers and acknowledge logic run on the free clock. Only the
 configuration copy and the capture register sit behind clock gates of their
 own: the copy's opens on the synchronized request of a configuration transfer
 or in the compute reset, the capture register's on the synchronized request of
-a status transfer alone.
+a status transfer or while the synchronized link-ready level is low.
 
 A transfer is idle when request and acknowledge are equal. To start one the
 management half loads the transfer register and toggles the request, and the
@@ -452,11 +453,11 @@ reset. A configuration transfer loads the copy and sets ``adapt_ok``. A status
 transfer captures the snapshot that the index selects. The compute half
 toggles the acknowledge at the same edge.
 
-The acknowledge changes only to answer a request, and is held at 0 while the
-synchronized link-ready level is low, when the management half has ended
-every read; the realignment then takes it anew, and at power-up this gives
-it a value. The compute reset acts on neither the acknowledge nor the capture
-register, and the capture register is not reset. A status read therefore ends
+The acknowledge and the capture register change only to answer a request,
+and are held at 0 while the synchronized link-ready level is low, when the
+management half has ended every read; the realignment then takes the
+acknowledge anew, and at power-up this gives both a value. The compute reset
+acts on neither. A status read therefore ends
 OK only on the acknowledge of its own transfer, with the snapshot captured
 for it, and the capture register holds that snapshot until the next status
 transfer, so it is still while the management half takes it.

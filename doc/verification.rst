@@ -236,9 +236,9 @@ acknowledge, so a status read whose snapshot was captured just before the
 reset can end OK with the cleared value 0, and a read not yet answered can
 find the bridge idle on the cleared acknowledge. The repair is the patch
 ``eco_bridge/rtl.patch``, applied after those of ``eco/``: the compute reset
-leaves the capture register and the acknowledge as they are, the
-acknowledge is held at 0 only while the synchronized link-ready level is low,
-and the compute half answers no request while it is in reset.
+leaves the capture register and the acknowledge as they are, both are held
+at 0 only while the synchronized link-ready level is low, and the compute
+half answers no request while it is in reset.
 ``eco_bridge/tb.patch`` changes the bench's status scoreboard as section
 Management scoreboard describes.
 
