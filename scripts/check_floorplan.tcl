@@ -362,14 +362,16 @@ proc clock_root { net } {
   return unknown
 }
 # the flop whose SI a net reaches, through repeaters that repair put in, and
-# the number of inverters on the way
+# the number of inverters on the way; a repeater tree serves one driver's net,
+# so it holds at most one SI, and repair can make it several levels deep on a
+# flop that also drives wide logic (eight levels followed)
 proc scan_load { net { depth 0 } } {
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] == "SI" } {
       return [list [$iterm getInst] 0]
     }
   }
-  if { $depth < 4 } {
+  if { $depth < 8 } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -387,25 +389,27 @@ proc scan_load { net { depth 0 } } {
   }
   return [list NULL 0]
 }
-# the port that a chain's last net reaches, through repeaters
-proc reaches_port { net } {
+# the ports that a chain's last net reaches, through repeaters; before the
+# port buffers go in, the last flop of a chain may drive its scan_out port and
+# a functional output port on one net
+proc reaches_ports { net { depth 0 } } {
+  set ports {}
   foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+    lappend ports [$bterm getName]
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          set port [reaches_port [$output getNet]]
-          if { $port != "" } {
-            return $port
+  if { $depth < 8 } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend ports {*}[reaches_ports [$output getNet] [expr { $depth + 1 }]]
           }
         }
       }
     }
   }
-  return ""
+  return $ports
 }
 
 set scan_flops 0
@@ -441,7 +445,8 @@ for { set i 0 } { $i < $chains } { incr i } {
     set last $flop
     set net [[$flop findITerm QN] getNet]
   }
-  set port [reaches_port $net]
+  set ports [reaches_ports $net]
+  set port [expr { "scan_out\[$i\]" in $ports ? "scan_out\[$i\]" : [lindex $ports 0] }]
   set roots [dict keys $domains]
   set domain [expr { $roots == "clk" ? "compute" : ($roots == "mgmt_clk" ? "management" : "mixed") }]
   set polarity [expr { ($length + $inversions) % 2 ? "inverted" : "true" }]
