@@ -33,10 +33,10 @@ help:
 	@echo "eco1-bench       release 1.1: sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "eco1-final       release 1.1: the ECO on the 1.0 database, to GDS"
 	@echo "eco1-checks      release 1.1: the project's own checks on the ECO's database"
-	@echo "rel12-place      release 1.2: the patched netlist laid out anew, to placement"
-	@echo "rel12-final      release 1.2: to GDS, through the threshold-voltage stage"
-	@echo "rel12-checks     release 1.2: the project's own checks on its database"
-	@echo "rel12-baseline   release 1.2: hold cells, area and power of release 1.1 by class"
+	@echo "rel12-place      release 1.2 (withdrawn): the patched netlist laid out anew, to placement"
+	@echo "rel12-final      release 1.2 (withdrawn): to GDS, through the threshold-voltage stage"
+	@echo "rel12-checks     release 1.2 (withdrawn): the project's own checks on its database"
+	@echo "rel12-baseline   release 1.2 (withdrawn): hold cells, area and power of release 1.1 by class"
 	@echo "narrow-place     release 1.3: the patched netlist in the narrow slot, to placement"
 	@echo "narrow-final     release 1.3: to GDS, through the threshold-voltage stage"
 	@echo "narrow-checks    release 1.3: the project's own checks on its database"
@@ -60,11 +60,12 @@ ci:
 	bash .ci/run
 
 # from the RTL to GDS, then the whole sign-off and the project's own checks,
-# for release 1.0, the release 1.1 ECO on its database, release 1.2 and
-# release 1.3, each in its own folder; release 1.3 is built beside release
-# 1.0 from the kept syntheses and waited for before the hand-off, which
-# writes every release's views; every step runs, and the failures are listed
-# at the end
+# for release 1.0, the release 1.1 ECO on its database and release 1.3, each
+# in its own folder; release 1.3 is built beside release 1.0 from the kept
+# syntheses and waited for before the hand-off, which writes every release's
+# views; every step runs, and the failures are listed at the end. Release 1.2,
+# a candidate withdrawn in run r40, is built and signed off only by its own
+# targets (rel12-final, rel12-checks and its configuration)
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
 SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
@@ -89,9 +90,6 @@ signoff:
 	$(MAKE) --no-print-directory eco1-final eco1-layout-image || failed="$$failed eco1-final"; \
 	$(SIGNOFF) run signoff/portia_blw_eco1.toml --out build/signoff/eco1_full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-eco1"; \
 	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
-	$(MAKE) --no-print-directory rel12-final rel12-layout-image || failed="$$failed rel12-final"; \
-	$(SIGNOFF) run $(REL12_CONFIG) --out build/signoff/rel12_full -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-rel12"; \
-	$(MAKE) --no-print-directory rel12-checks || failed="$$failed rel12-checks"; \
 	$(SIGNOFF) run $(NARROW_CONFIG) --out $(NARROW_SIGNOFF_DIR) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-narrow"; \
 	$(MAKE) --no-print-directory narrow-checks || failed="$$failed narrow-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -131,12 +131,8 @@ rel12-checks:
 	if [ -n "$$failed" ]; then echo "$(REL12_NAME)-checks: failed:$$failed"; exit 1; fi; \
 	echo "$(REL12_NAME)-checks: every check passed"
 
-# the hand-off of release 1.2, written beside those of releases 1.0 and 1.1 by make handoff
-ifndef REL12_VIEWS
-ifndef ECO1_VIEWS
-handoff: rel12-handoff
-endif
-endif
+# the hand-off of release 1.2, a withdrawn candidate, which make handoff no
+# longer writes
 rel12-handoff: rel12-final
 	$(MAKE) --no-print-directory handoff $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
 
