@@ -16,10 +16,15 @@ Release 1.1
 -----------
 
 Release 1.1 adds the ESTIMATE_CLIPS status register at address 0x16 and
-changes nothing else at the ports: the pins, their order, the outline, the
-grid and the clock tree's structure are those of release 1.0, and a read of
-0x16 that answered ERROR now answers with the count. It is an ECO on the 1.0
-database, so the 1.1 views replace the 1.0 views one for one. ``make
+repairs the domain bridge, so that a status read caught by a compute reset
+answers OK only with the snapshot captured for it, or UNAVAILABLE
+(specification, section Domain bridge). Nothing else changes at the ports:
+the pins, their order, the outline, the grid and the clock tree's structure
+are those of release 1.0, and a read of 0x16 that answered ERROR now answers
+with the count. It is an ECO on the 1.0 database, so the 1.1 views replace
+the 1.0 views one for one. Run r40 built it with the repair; its figures
+are in the README, and its register clock mean is 204.5 ps at SS, 157.9 ps
+at TT and 133.5 ps at FF, as before the repair. ``make
 handoff`` writes the 1.0 views into ``build/handoff`` and the 1.1 views into
 ``build/eco1/handoff``, each with a ``SHA256SUMS`` file, and the description
 below holds for both. The figures of this page are those of release 1.0
@@ -28,9 +33,13 @@ below holds for both. The figures of this page are those of release 1.0
 Release 1.2
 -----------
 
+Release 1.2 was withdrawn as a candidate in run r40 (Release history), and
+``make handoff`` no longer writes its views. What follows describes it as
+built in run r32, before the domain bridge's repair.
+
 Release 1.2 has the function, pins, pin order, outline and upper grid of
 release 1.1, laid out anew: its placement, clock tree, scan order and
-threshold voltages are new. ``make handoff`` writes its views into
+threshold voltages are new. ``make rel12-handoff`` writes its views into
 ``build/rel12/handoff``. They replace the 1.1 views one for one at the pins,
 but the timing of the macro changes, and two changes reach the chip:
 
@@ -87,7 +96,7 @@ the released slot, with the same files and the same description as below.
    :header-rows: 1
 
    * - Item
-     - Released slot (releases 1.0 to 1.2)
+     - Released slot (releases 1.0 and 1.1)
      - Narrow slot (release 1.3)
    * - outline
      - 197.91 by 97.2 um (18 M8 pitches)
@@ -111,46 +120,47 @@ the released slot, with the same files and the same description as below.
      - VSS and VDD every 21.6 um
      - VSS and VDD every 20.659 um
    * - register clock mean at SS (FF), sign-off ``clocks``
-     - 257.8 ps (163.2 ps), release 1.2, run r32
-     - 236.7 ps (149.0 ps), run r36
+     - 204.5 ps (133.5 ps), release 1.1, run r40
+     - 232.1 ps (146.6 ps), run r40
 
 The pin order file lists the same pins in the same order on each edge, and
 only the offsets change. Within the narrow column each copy's south pins
 meet the next copy's north pins at the same x, as in the released slot. The
-register clock of release 1.3 arrives about 21 ps earlier at SS than
-release 1.2's (14 ps at FF), so a chip tree must be balanced from release 1.3's own models. Scan
+register clock of release 1.3 arrives about 28 ps later at SS than release
+1.1's (13 ps at FF), so a chip tree must be balanced from release 1.3's own
+models. Scan
 patterns must be generated from release 1.3's netlist, because its chains
 hold other flops in another order, with the same lengths.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of release 1.3 (run r36)
+   * - Figure of release 1.3 (run r40)
      - Value
      - Source
    * - Compute-clock insertion delay, SS
-     - 234.9 ps mean at the registers, 265.6 ps at most, 184.7 to 193.4 ps at the SRAM clock pins (bound 350 ps)
+     - 229.8 ps mean at the registers, 258.9 ps at most, 189.7 to 196.0 ps at the SRAM clock pins (bound 350 ps)
      - ``make narrow-checks`` (insertion)
    * - Register clock mean at SS, TT and FF
-     - 236.7, 179.4 and 149.0 ps
+     - 232.1, 176.2 and 146.6 ps
      - sign-off ``clocks``
    * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.86 ps at SS, 0.50 ps at TT and 0.40 ps at FF
+     - 636 of 636 port arcs compared at each corner, within 0.75 ps at SS, 0.44 ps at TT and 0.38 ps at FF
      - ``make narrow-checks`` (check-liberty)
    * - Stacked pair, packet paths at SS
-     - 3,187.5 ps of setup margin in the 4 ns period, 217.6 ps of hold
+     - 3,171.0 ps of setup margin in the 4 ns period, 245.3 ps of hold
      - ``make narrow-checks`` (check-stack)
    * - Hand-off trial, column of four, worst joined hold
-     - 76.8 ps at FF (``scan_out[5]`` into the next copy's ``scan_in[5]``)
+     - 84.4 ps at FF (``scan_out[3]`` into the next copy's ``scan_in[3]``)
      - ``make narrow-checks`` (handoff-trial)
    * - Static IR drop of the macro, workload
-     - 1.08% (7.6 mV) of 0.7 V
+     - 1.09% (7.6 mV) of 0.7 V
      - sign-off ``ir``
    * - Power, workload, TT
-     - 47.42 mW, 30.87 mW of it in the SRAMs (an estimate)
+     - 47.41 mW, 30.87 mW of it in the SRAMs (an estimate)
      - sign-off ``power``
    * - Standard cells at SS, full load and idle
-     - 18.94 mW and 0.79 mW
+     - 18.93 mW and 0.80 mW
      - ``make narrow-checks`` (idle-ratio)
 
 Hand-off views

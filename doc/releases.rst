@@ -3,9 +3,11 @@ Release history
 
 Releases 1.0 to 1.2 fill the released slot, whose outline is 197.91 by
 97.2 um. Release 1.3 fills the narrow slot, which is at most 150 um wide.
-Only a release whose sign-off gives SIGNOFF PASS is signed off, so the
-released slot is served by release 1.1, and release 1.2 stays an open
-candidate while its power goal is missed.
+Only a release whose sign-off gives SIGNOFF PASS is signed off. The released
+slot is served by release 1.1 and the narrow slot by release 1.3, both
+rebuilt with the domain bridge's repair in run r40. Release 1.2, a
+candidate for the released slot that never met its power goal, was
+withdrawn in r40.
 
 Release 1.0
 -----------
@@ -46,8 +48,39 @@ release 1.1 with r22's figures and gave SIGNOFF PASS again.
 
 The run records are r16 to r21: the release 1.1 ECO, and r22: release 1.1.
 
+The domain bridge's repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's domain bridge clears the capture register and the
+acknowledge in a compute reset, so a status read caught by the reset can
+end OK with the cleared value 0 instead of a snapshot. Release 1.1 now also
+carries the repair, ``eco_bridge/rtl.patch``, applied after the patches of
+``eco/``: the compute reset leaves both registers as they are, both are held
+at 0 while the synchronized link-ready level is low, and the compute half
+answers no request in reset (specification, section Domain bridge). The
+bench's status scoreboard and a new case that sweeps a compute reset across
+a status read come with it (verification, section Domain bridge under a
+compute reset). Release 1.0 stays frozen as the base of the ECOs, with the
+fault; its sign-off and figures are unchanged.
+
+The ECO on release 1.0's database now also removes the old cones of the
+capture register, the acknowledge and the link-ready synchronizer. Run r40
+built it from a clean clone of commit c5f5129: 203 cells added and 70
+removed, none moved, and SIGNOFF PASS. Its figures are in the README and in
+the record r38 to r40: the domain bridge's repair. The figures of r22 and
+r32 above are those of release 1.1 before the repair.
+
 Release 1.2
 -----------
+
+Release 1.2 was withdrawn as a candidate in run r40. Laid out again with
+the domain bridge's repair (runs r39 and r40), it signed off OPEN on power
+at 47.38 mW against 47.0 mW, its compute scan chains came out at 1,047 to
+1,050 flops where the specification allows one flop of difference, and its
+SRAM clock pins led the register mean by only 30.4 to 37.6 ps. ``make
+signoff`` and ``make handoff`` no longer build it; its targets, settings and
+configuration stay, because release 1.3 is laid out by its flow. What
+follows records it as built in r32, before the repair.
 
 Release 1.2 is release 1.1's function laid out anew in release 1.1's slot,
 to recover the area and power that its 3,741 hold cells, its clock tree and
@@ -316,10 +349,8 @@ Open at release 1.2
   from the release 1.2 comparison.
 - The crossings beyond the re-stitch's bound are bounded at 600 by the
   project's own check, a figure taken from run r26 rather than derived.
-- Three mutants survive the bench, the same three as in release 1.0. Each is
-  shown to be unobservable at the ports (Portia-BLW verification, section
-  Mutants that survive), and one marks a place where the specification
-  accepts either of two snapshots.
+- Three mutants survive the bench, the same three as in release 1.0
+  (Portia-BLW verification, section Mutants that survive).
 - The kit's SRAM has a typical view only, derated by 10% each way at every
   corner, so slacks on SRAM paths, the SRAM power, the workload power and
   the IR drop are estimates.
@@ -356,11 +387,19 @@ the request and of that section is in the design review (sections Review
 of the release 1.3 request and Review of the release 1.3 plan). The records
 are r34 to r37: release 1.3, the narrow derivative, and Runs.
 
-Run r36 built all four releases from a clean clone of commit 3b3cdd0 with
-``make signoff``: releases 1.0, 1.1 and 1.3 gave SIGNOFF PASS, release 1.2
-SIGNOFF OPEN on its listed power row, and every own check of each release
-passed. Run r37 signed release 1.3 off with ``--release`` on r36's database,
-which plants its eight faults. Release 1.3's figures:
+Run r40 laid release 1.3 out again with the domain bridge's repair, from a
+clean clone of commit c5f5129, and its sign-off gave SIGNOFF PASS with the
+figures in the README. Two of its own checks miss their bounds on that
+layout: the SRAM clock pins lead the register mean by 33.8 to 40.1 ps
+(bound 40 ps), and 806 scan links cross clock branches by more than 4 ps
+(bound 600). The record is r38 to r40: the domain bridge's repair.
+
+Before the repair, run r36 built all four releases from a clean clone of
+commit 3b3cdd0 with ``make signoff``: releases 1.0, 1.1 and 1.3 gave SIGNOFF
+PASS, release 1.2 SIGNOFF OPEN on its listed power row, and every own check
+of each release passed. Run r37 signed release 1.3 off with ``--release`` on
+r36's database, which plants its eight faults. Release 1.3's figures in
+r36:
 
 - setup slack in the functional mode +23.9 ps at SS (goal 20 ps), +263.7
   ps at TT and +311.5 ps at FF, +306.0 ps in shift mode at SS; hold slack
@@ -380,9 +419,9 @@ which plants its eight faults. Release 1.3's figures:
 Beside release 1.2, and what release 1.3 leaves open, are in the record of
 runs r34 to r37 (section Release 1.2 against release 1.3) and in the README.
 The README's picture, ``doc/layout.png``, is release 1.3's routed layout
-from r36. Release 1.2's, from r32 and drawn again identically by r36, is
-``doc/layout_rel12.png``, and the derivative's stacked pair, drawn by its
-stack check in r36, is ``doc/stacked_pair_narrow.png``.
+from r40, and the derivative's stacked pair, drawn by its stack check in
+r40, is ``doc/stacked_pair_narrow.png``. Release 1.2's picture,
+``doc/layout_rel12.png``, is its r32 layout, before the repair.
 
 The shared scripts that release 1.3 changed keep the released builds as
 they were: ``flow/outline.tcl`` takes the width from a setting, the

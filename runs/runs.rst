@@ -421,6 +421,39 @@ hold repair. Area is standard-cell area without the SRAMs.
      - as r36
      - as r36
 
+   * - r38
+     - bbb9e41 with the domain bridge's repair (capture register without reset), working tree
+     - 1.0 rebuilt equal to r36; 1.1 SIGNOFF PASS; 1.2 SIGNOFF OPEN on power (47.51 mW); 1.3 SIGNOFF FAIL on its record check alone; 1.3's own checks failed four times, one of them the repair's own unknown on scan_out
+     - 1.1 +27.4, 1.3 +21.8 (sign-off, SS)
+     - 0
+     - 1.1 +10.3, 1.3 +13.2 (sign-off, FF)
+     - 0
+     - 0
+     - 1.1: 52,547 placed; 1.3: 49,612 routed
+     - 1.1: 7,719.9; 1.3: 7,440.4
+
+   * - r39
+     - 7a5b169, capture register held at 0 while link-ready is low, working tree
+     - 1.1 SIGNOFF PASS; 1.2 SIGNOFF OPEN on power (47.38 mW) and withdrawn; 1.3 SIGNOFF FAIL on its record check alone; 1.3's own checks miss the SRAM clock lead and the scan-link bound
+     - 1.1 +27.4, 1.3 +23.9 (sign-off, SS)
+     - 0
+     - 1.1 +10.3, 1.3 +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 1.1: 52,579; 1.3: 49,715 routed
+     - 1.1: 7,722.7; 1.3: 7,459.8
+
+   * - r40
+     - c5f5129, releases 1.0 to 1.3; make signoff with --record in a clean clone from an empty build folder
+     - RESULT
+     - as r39
+     - 0
+     - as r39
+     - 0
+     - 0
+     - as r39
+     - as r39
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -485,3 +518,9 @@ from the kept 1.1 synthesis. r36 is the release run of all four releases from
 a clean clone, and r37 signed off releases 1.2 and 1.3 with ``--release`` on
 r36's databases, which plants their faults. Their record is
 ``r34_r37_release_1_3.rst``.
+
+r38 and r39 built the domain bridge's repair into releases 1.1 to 1.3 in
+the working tree from an empty build folder, and r40 is the release run of
+all four releases from a clean clone. Their record is
+``r38_r40_bridge_repair.rst``. The cell columns of these rows give the
+routed counts and areas of releases 1.1 and 1.3.

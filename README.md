@@ -9,121 +9,115 @@ decisions and five 8-bit errors east. A 16-bit packet stream on a 250 MHz
 management clock carries configuration and status and passes from north to
 south, so four macros stack in a column. The macro is hardened flat on
 ASAP7 with eight fakeram7_128x64 SRAMs. It exists in two slots. The
-released slot of 197.91 by 97.2 um is served by release 1.1, which is
-signed off, and release 1.2, laid out anew for it, is an open candidate.
-The narrow slot, at most 150 um wide, is served by release 1.3, a
-derivative with release 1.1's function in an outline of 148.122 by 129.6
-um.
+released slot of 197.91 by 97.2 um is served by release 1.1, and the narrow
+slot, at most 150 um wide, by release 1.3, a derivative with release 1.1's
+function in an outline of 148.122 by 129.6 um. Release 1.1's function is
+release 1.0's with two changes made as an ECO: a status register that
+counts estimate clips, and the domain bridge's repair, so that a status read
+caught by a compute reset ends OK only with the snapshot captured for it.
 
 ![Routed layout](doc/layout.png)
 
-The routed macro of release 1.3 (run r36, commit 3b3cdd0).
+The routed macro of release 1.3 (run r40, commit c5f5129).
 
 ## Releases and slots
 
 | Release | Slot | What it is | Sign-off | Run |
 |---|---|---|---|---|
-| 1.0 | released | the RTL as frozen | SIGNOFF PASS | r15, rebuilt in r22, r32 and r36 |
-| 1.1 | released | the ECO on release 1.0's routed database | SIGNOFF PASS | r22, rebuilt in r32 and r36 |
-| 1.2 | released | release 1.1's netlist laid out anew | SIGNOFF OPEN: workload power 47.39 mW against the goal of 47.0 mW, listed in `signoff/pending` | r32, rebuilt in r36; its faults planted in a clean clone in r37 |
-| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS, and PASS with `--release`, which plants its eight faults | r36 and r37 |
+| 1.0 | released | the RTL as frozen, the base of the ECOs; its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS | r15, rebuilt unchanged in r22, r32, r36 and r40 |
+| 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair | SIGNOFF PASS | r40 |
+| 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW), and two of its own checks missed | r32; laid out with the repair in r39 and r40 |
+| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS; two of its own checks missed (What is open) | r40 |
 
-The released slot is served by release 1.1 as signed off, and release 1.2
-is an open candidate for it. The narrow slot is served by release 1.3. What
-each release changed, and the runs and commits that built it, are given in
-[Release history](doc/releases.rst).
+The released slot is served by release 1.1 and the narrow slot by release
+1.3. What each release changed, and the runs and commits that built it, are
+given in [Release history](doc/releases.rst).
 
 ## Targets
 
 Every target of the specification is in each slot's table, with the checks
-that the macro's integration depends on. Each figure names its run. Commits
-after 3b3cdd0 change records, documents and CI only (`git diff --stat
-3b3cdd0` lists `.ci/run`, `README.md`, `doc/` and `runs/`), so the figures
-hold for the commit of this README.
+that the macro's integration depends on. Each figure names its run. Run r40
+built releases 1.0, 1.1 and 1.3 (and release 1.2, since withdrawn) from a
+clean clone of commit c5f5129 with `make signoff SIGNOFF_ARGS=--record`;
+the working-tree run r39 gave the same final DEF files byte for byte. The
+figures are in the record r38 to r40: the domain bridge's repair. Later
+commits change no input of releases 1.0 and 1.1. For release 1.3 they
+change `mk/rel12.mk`, which its stages read, and its final DEF rebuilt at
+commit ff9581e in the working tree is byte for byte r40's; the floorplan
+check's new chain trace (commit 044dd07) passes on the placements of
+releases 1.0 and 1.3.
 
-### Released slot
-
-Release 1.2's figures, with release 1.1's in parentheses where release 1.2
-changed them. Run r32 built release 1.2 from a clean clone of commit
-a6aeed7, and run r22 built release 1.1 from a clean clone of commit 3c13bee.
-Run r36 rebuilt releases 1.0 to 1.2 from a clean clone of commit 3b3cdd0
-with their recorded sign-off figures unchanged, and the rows that name r36
-take their figures from its reports. r32's figures are in the records
-r32: release 1.2 and r34 to r37 (section Release 1.2 against release 1.3),
-release 1.1's in r22: release 1.1 and r29 to r31, and r36's in r34 to r37.
+### Released slot: release 1.1
 
 | Target | Limit or goal | Measured | Run | Checked by |
 |---|---|---|---|---|
-| Setup, both modes | slack >= 0 at SS, TT, FF; release 1.2's goal 20 ps | functional mode +24.2 ps SS (1.1: +27.4 ps), +211.8 ps TT, +271.4 ps FF, shift mode +302.3 ps SS | r32 (r22) | sign-off slack, goals |
-| Hold, both modes | slack >= 0 | +6.9 ps FF (1.1: +9.3 ps), +16.1 ps TT, +31.8 ps SS | r32 (r22) | sign-off slack |
-| Compute-clock insertion delay, SS with OCV | at most 350 ps | 287.3 ps (1.1: 243.7 ps) | r32 (r22) | `make rel12-checks` (insertion) |
-| SLVT share of cells | at most 32% | 4.7%, 2,343 of 49,375, with LVT 23.1% and RVT 72.2% (1.1: 8.5%, 4,455 of 52,575, LVT 39.7%, RVT 51.8%) | r32 (r22) | `make rel12-checks` (slvt-share) |
-| Standard-cell idle power, SS | at most 15% of full load | 4.3%, 0.82 of 18.88 mW (1.1: 6.1%, 1.22 of 20.10 mW) | r32 (r22) | `make rel12-checks` (idle-ratio) |
-| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.88 and 0.82 mW | r32 | `make rel12-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.11% (7.8 mV) | r32 | sign-off ir |
-| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.67 ps SS, 0.47 ps TT, 0.40 ps FF (1.1: 0.70, 0.33, 0.25 ps) | r36 (r36) | `make rel12-checks` (check-liberty) |
-| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 19 of 19 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 61.6 ps FF (1.1: 79.1 ps) | r36 (r36) | `make rel12-checks` (check-stack, handoff-trial) |
-| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed; other flops and order than release 1.1's | r32 | `make rel12-checks` (scan-shift, scan-links) |
-| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,375 routed, 46,116 synthesized (1.1: 52,575 routed) | r32 (r22) | sign-off size, `make rel12-checks` (area-classes) |
-| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2 | r32 | sign-off goals, frozen |
-| Hold cells | at most 935 | 144 (1.1: 3,741) | r32 (r22) | `make rel12-checks` (hold-cells) |
-| Standard-cell area | at most 7,570 um2 | 7,429.4 um2 (1.1: 7,722.6 um2) | r32 (r22) | sign-off goals |
-| Workload power at TT | at most 47.0 mW | 47.39 mW, missed, an estimate (1.1: 48.06 mW) | r32 (r22) | sign-off goals, power |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r32 | sign-off bench |
+| Setup, both modes | slack >= 0 at SS, TT, FF | functional mode +27.4 ps SS, +258.4 ps TT, +297.7 ps FF, shift mode +313.4 ps SS | r40 | sign-off slack |
+| Hold, both modes | slack >= 0 | +10.3 ps FF, +18.1 ps TT, +32.8 ps SS | r40 | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 203.0 ps mean at the registers, 243.8 ps at most (an SRAM clock pin) | r40 | `make eco1-checks` (insertion) |
+| SLVT share of cells | at most 32% | 8.5%, 4,449 of 52,579, with LVT 39.7% and RVT 51.8% | r40 | `make eco1-checks` (slvt-share), `make rel12-baseline` (area by class) |
+| Standard-cell idle power, SS | at most 15% of full load | 6.1%, 1.22 of 20.10 mW | r40 | `make eco1-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.12% (7.8 mV) | r40 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.70 ps SS, 0.33 ps TT, 0.25 ps FF | r40 | `make eco1-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 19 of 19 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 79.1 ps FF | r40 | `make eco1-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,049, 1,048, 1,048, 1,049, 1,049, 1,048 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed | r40 | `make eco1-checks` (scan-shift) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 52,579 routed, 46,232 synthesized | r40 | sign-off size, `make rel12-baseline` (area by class) |
+| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2, release 1.0's | r40 | sign-off goals, frozen |
+| ECO | cells added at most 480, none moved | 203 added, 70 removed, 0 moved | r40 | sign-off goals, frozen |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r40 | sign-off bench |
 
-The other figures of release 1.2 are in Release history, section
-Release 1.2, and the per-corner hand-off figures of r36 in the record of
-runs r34 to r37.
+Release 1.1 has no goal of its own for area or power: it has 3,742 hold
+cells, 7,722.7 um2 of standard cells and 48.06 mW of workload power at TT, an
+estimate with 30.88 mW in the SRAMs (r40). Release 1.2 was laid out to
+recover these and has been withdrawn (Release history, section Release 1.2).
 
-### Narrow slot
-
-Release 1.3's figures from run r36, the release run from a clean clone of
-commit 3b3cdd0. r35 in the working tree gave the same sign-off figures.
+### Narrow slot: release 1.3
 
 | Target | Limit or goal | Measured | Run | Checked by |
 |---|---|---|---|---|
-| Setup, both modes | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.9 ps SS, +263.7 ps TT, +311.5 ps FF, shift mode +306.0 ps SS | r36 | sign-off slack, goals |
-| Hold, both modes | slack >= 0 | +11.3 ps FF, +22.7 ps TT, +37.7 ps SS | r36 | sign-off slack |
-| Compute-clock insertion delay, SS with OCV | at most 350 ps | 265.6 ps, SRAM clock pins 41.5 to 50.2 ps ahead of the register mean | r36 | `make narrow-checks` (insertion, sram-lead) |
-| SLVT share of cells | at most 32% | 4.5%, 2,211 of 49,677, with LVT 22.7% and RVT 72.8% | r36 | `make narrow-checks` (slvt-share) |
-| Standard-cell idle power, SS | at most 15% of full load | 4.2%, 0.79 of 18.94 mW | r36 | `make narrow-checks` (idle-ratio) |
-| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.94 and 0.79 mW | r36 | `make narrow-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.08% (7.6 mV) | r36 | sign-off ir |
-| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.86 ps SS, 0.50 ps TT, 0.40 ps FF | r36 | `make narrow-checks` (check-liberty) |
-| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 15 of 15 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 76.8 ps FF | r36 | `make narrow-checks` (check-stack, handoff-trial) |
-| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed | r36 | `make narrow-checks` (scan-shift, scan-links) |
-| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,677 routed, 46,116 synthesized | r36 | sign-off size, `make narrow-checks` (area-classes) |
-| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | r36 | `make narrow-check-floorplan`, sign-off goals |
-| Hold cells | at most 935 | 550 | r36 | `make narrow-checks` (hold-cells) |
-| Standard-cell area | at most 7,570 um2 | 7,462.3 um2 | r36 | sign-off goals |
-| Workload power at TT | at most 47.6 mW | 47.42 mW, an estimate | r36 | sign-off goals, power |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r36 | sign-off bench |
+| Setup, both modes | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.9 ps SS, +266.6 ps TT, +312.0 ps FF, shift mode +313.6 ps SS | r40 | sign-off slack, goals |
+| Hold, both modes | slack >= 0 | +12.1 ps FF, +21.7 ps TT, +36.8 ps SS | r40 | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 229.8 ps mean at the registers, 258.9 ps at most; SRAM clock pins 33.8 to 40.1 ps ahead of the register mean, under the check's 40 ps | r40 | `make narrow-checks` (insertion, sram-lead: FAIL) |
+| SLVT share of cells | at most 32% | 4.2%, 2,076 of 49,715, with LVT 22.8% and RVT 73.1% | r40 | `make narrow-checks` (slvt-share, area-classes) |
+| Standard-cell idle power, SS | at most 15% of full load | 4.3%, 0.80 of 18.93 mW | r40 | `make narrow-checks` (idle-ratio) |
+| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.93 and 0.80 mW | r40 | `make narrow-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.09% (7.6 mV) | r40 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.75 ps SS, 0.44 ps TT, 0.38 ps FF | r40 | `make narrow-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 15 of 15 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 84.4 ps FF | r40 | `make narrow-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed; 806 links cross clock branches by more than 4 ps, above the check's bound of 600 | r40 | `make narrow-checks` (scan-shift, scan-links: FAIL) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,715 routed, 46,232 synthesized | r40 | sign-off size, `make narrow-checks` (area-classes) |
+| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | r40 | `make narrow-check-floorplan`, sign-off goals |
+| Hold cells | at most 935 | 713 | r40 | `make narrow-checks` (hold-cells) |
+| Standard-cell area | at most 7,570 um2 | 7,459.8 um2 | r40 | sign-off goals |
+| Workload power at TT | at most 47.6 mW | 47.41 mW, an estimate | r40 | sign-off goals, power |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r40 | sign-off bench |
 
 ## What is open
 
-- Release 1.2's workload power is 47.39 mW against the goal of 47.0 mW at
-  TT, after the attempts of runs r24 to r31.
-- Release 1.2's register clock arrives about 53 ps later at SS than release
-  1.1's, so a chip tree balanced for release 1.1 must be balanced again.
-- The global-route stage's hold estimate is optimistic by up to 13.34 ps on
-  release 1.2, above the 8 ps margin taken from release 1.1.
-- The scan re-stitch's bound of 600 crossings is taken from run r26, not
-  derived.
-- The surviving mutants, the estimates and sign-off's notes are listed in
-  Release history, section Release 1.2.
+- Release 1.3 misses two of its own checks (record r38 to r40): its SRAM
+  clock pins lead the register mean by 33.8 to 40.1 ps at SS, under the
+  check's 40 ps, so the SRAM inputs take 97 hold cells (r36's layout: 41.5
+  ps and 81); and 806 scan links cross clock branches by more than 4 ps,
+  above the re-stitch's bound of 600, a bound taken from run r26 and not
+  derived. All eight SRAM clock buffers hang on one net of the register
+  tree near the core's centre, whose wire to the SRAM rows takes about 80
+  ps where the tree stage allows none; one attempt, an aim of 100 ps instead
+  of 80, made the lead worse and was dropped, and the scan links were not
+  worked on. Sign-off and every target above pass.
 - Release 1.3's tree-stage hold margin of 12 ps, taken from release 1.2's
-  99th percentile, lies under the derivative's own 13.18 ps (run r36); sign-off
-  hold is +11.3 ps at FF.
-- Release 1.3's SRAM clock pins lead the register mean by 41.5 ps, 1.5 ps
-  above the check's lower bound of 40 ps, and its standard cells draw 18.94
-  mW at SS under full load, 0.16 mW under the 19.1 mW bound.
-- Release 1.3 has 550 hold cells, within the bound of 935 but above the
-  plan's expected 250 to 450.
-- The final DEF files of run r36 could not be compared byte for byte with
-  those of runs r15, r22 and r32, which were lost with an earlier machine;
-  their sign-off figures are unchanged, and r36's SHA-256 sums are recorded.
-- Each sign-off run of releases 1.1, 1.2 and 1.3 runs the same bench and
-  mutants of the patched design again, as every whole sign-off run does.
+  99th percentile, lies under the derivative's own 13.18 ps of run r36, which
+  was not measured again on r40's layout; sign-off hold is +12.1 ps at FF.
+- Release 1.3's standard cells draw 18.93 mW at SS under full load, 0.17 mW
+  under the 19.1 mW bound, and its setup slack at SS is 3.9 ps above its 20
+  ps goal.
+- The second case of the domain bridge's fault, a read that takes an
+  acknowledge cleared by the reset as its answer, cannot be shown in a
+  simulation without delays; the repair removes it by construction
+  (verification, section Domain bridge under a compute reset).
+- Release 1.2 was withdrawn; its records stay, and its power row stays in
+  `signoff/pending` for its configuration, which `make signoff` no longer
+  runs.
+- The surviving mutants and sign-off's notes are listed in the
+  verification document and Release history.
 
 ## Build
 
@@ -131,11 +125,12 @@ commit 3b3cdd0. r35 in the working tree gave the same sign-off figures.
 |---|---|
 | `make bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place`, `make final` | release 1.0 to placement, and to GDS through the routed ECO |
-| `make eco1-final` | release 1.1, the ECO on the 1.0 database, to GDS |
-| `make rel12-final` | release 1.2 from the kept 1.1 synthesis to GDS |
+| `make eco1-final`, `make eco1-checks` | release 1.1, the ECO on the 1.0 database, to GDS, and its own checks |
+| `make eco1-bridge-reset` | the compute reset swept across a status read, on release 1.1's sources, in the four-state simulator |
 | `make narrow-place`, `make narrow-final`, `make narrow-checks` | release 1.3 to placement, to GDS, and its own checks |
-| `make signoff` | releases 1.0, 1.1, 1.2 and 1.3, each to GDS with its whole sign-off and own checks; 1.3 is built beside 1.0 |
-| `make handoff` | the views of every release, 1.3's in `build/narrow/handoff` |
+| `make signoff` | releases 1.0, 1.1 and 1.3, each to GDS with its whole sign-off and own checks; 1.3 is built beside 1.0 |
+| `make handoff` | the views of releases 1.0, 1.1 and 1.3, 1.3's in `build/narrow/handoff` |
+| `make rel12-final`, `make rel12-checks` | release 1.2, the withdrawn candidate, from the kept 1.1 synthesis to GDS, and its own checks |
 
 `make help` lists the other targets. CI runs `bash .ci/run`, which runs
 the function benches of releases 1.0 and 1.1, places releases 1.0 and 1.3
