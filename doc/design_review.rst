@@ -204,7 +204,7 @@ frozen database, goals and the list of open items.
    * - P1
      - The frozen table's start is release 1.1's final database, which a build of release 1.2 alone never makes, so the frozen check cannot run in a clean build.
      - serious
-     - ``make signoff`` builds release 1.0, the 1.1 ECO and release 1.2 in turn.
+     - ``make signoff`` built release 1.0, the 1.1 ECO and release 1.2 in turn; since release 1.2 was withdrawn in run r40, ``make rel12-final`` builds it after the other two.
      - the release run from an empty build folder; the fault ``rel12_pin_moved`` moves ``pkt_in_data[5]`` one M5 track and fails ``frozen``
    * - P2
      - The SRAM inputs need about 58 ps of hold at FF against a clock-to-output of 36 to 43 ps with a late SRAM clock, so hundreds of hold cells sit on the 512 write-data pins, which re-stitching does not touch.
@@ -247,7 +247,7 @@ settings (r28 on).
    * - D1
      - ``make signoff`` ran releases 1.0 and 1.1 only, so release 1.2 was never signed off by it.
      - serious
-     - ``make signoff`` builds release 1.2 after the 1.1 ECO, signs it off and runs ``make rel12-checks``.
+     - ``make signoff`` built release 1.2 after the 1.1 ECO, signed it off and ran ``make rel12-checks``, until release 1.2 was withdrawn in run r40.
      - the release run
    * - D2
      - The release 1.2 configuration had no fault, and the fault scripts named the 1.0 or 1.1 files by default.
@@ -329,7 +329,7 @@ sign-off tool's rules for goals, faults and the list of open items.
    * - N4
      - If release 1.2's placement leaves CI, its floorplan check, placed equivalence and early run would run nowhere.
      - moderate
-     - They join release 1.2's own checks, which ``make signoff`` runs.
+     - They join release 1.2's own checks, which ``make signoff`` ran until release 1.2 was withdrawn in run r40.
      - the release run's log
    * - N5
      - The grid's last VSS strap may end short of the east edge over the east SRAMs, and the packet pins' 2.0 ns is release 1.1's constraint, not the specification's 1.8 ns.

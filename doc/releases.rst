@@ -121,8 +121,8 @@ folder, ``build/rel12``, with the settings of ``flow/config_rel12.mk`` and
 and 1.1 leave at their defaults, and the rebuilt 1.0 and 1.1 final DEF
 files are byte for byte those of run r22. ``make final`` and ``make
 eco1-final`` build releases 1.0 and 1.1 alone, ``make rel12-final`` builds
-release 1.2 from the kept 1.1 synthesis, and ``make signoff`` builds all
-three in turn.
+release 1.2 from the kept 1.1 synthesis, and ``make signoff`` built all
+three in turn until release 1.2 was withdrawn in run r40.
 
 Work closed for release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

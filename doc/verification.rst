@@ -266,19 +266,20 @@ the bench may not reach inside the macro to delay either. The repair removes
 it by construction, since the acknowledge no longer changes in a compute
 reset while link-ready is high; no test shows it.
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
-Release 1.2 is release 1.1's netlist laid out again, so its function is
-verified with release 1.1's bench, model and vectors and its design file,
-``eco/design.json``. Sign-off's bench, coverage and mutant checks of the
-patched design run once for both releases (``make eco1-bench`` in CI). What
-is new is the netlist of the layout: the scan order, the scan enable tree,
-the repairs and the threshold voltages. CI proves the placed netlist of
-release 1.2 equal to the patched RTL with ``scan_en`` held low (``make
-rel12-equivalence``). Sign-off proves the final netlist equal to the
-synthesized one and to the patched RTL, and runs the bench's nine runs on
-the final netlist from four start states each. ``make rel12-checks`` runs
-the scan-shift simulation through all eight re-stitched chains of the final
+Releases 1.2 (withdrawn in run r40) and 1.3 are release 1.1's netlist laid
+out again, so their function is verified with release 1.1's bench, model
+and vectors and its design file, ``eco/design.json``. Sign-off's bench,
+coverage and mutant checks of the patched design run once for all of them
+(``make eco1-bench`` in CI). What is new is the netlist of each layout: the
+scan order, the scan enable tree, the repairs and the threshold voltages.
+CI proves release 1.3's placed netlist equal to the patched RTL with
+``scan_en`` held low (``make narrow-equivalence``). Sign-off proves each
+final netlist equal to the synthesized one and to the patched RTL, and runs
+the bench's nine runs on the final netlist from four start states each.
+``make narrow-checks`` (``make rel12-checks`` for release 1.2) runs the
+scan-shift simulation through all eight re-stitched chains of the final
 netlist and the four-state run on the patched RTL, its synthesis and the
 routed netlist.
