@@ -189,3 +189,14 @@ Release 1.2 was withdrawn as a candidate (commit ff9581e): it missed its
 power goal again, its compute chains differ by three flops where the
 specification allows one, and its SRAM clock lead is under its bound.
 ``make signoff`` and ``make handoff`` no longer build it.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit e33970c, with an emptied
+environment (an empty HOME, and PATH and PDK_ROOT alone), ran beside r40
+and gave ``15 passed, 0 failed`` in 365 s: the model's tests, the vector
+check, release 1.0's and 1.1's function benches (release 1.1's with the
+extra bench), the generator's check of ``bridge_reset.eco``, ``make
+eco1-bridge-reset``, and the placement, placed equivalence, early sign-off
+and floorplan checks of releases 1.0 and 1.3.
