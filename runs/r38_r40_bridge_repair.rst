@@ -147,27 +147,28 @@ The own checks gave:
      - 229.8 and 258.9 ps
    * - Liberty models, worst arc at SS, TT and FF (636 arcs, limit 5 ps)
      - 0.70, 0.33 and 0.25 ps
-     - not written, as the release was withdrawn
+     - 0.58, 0.43 and 0.49 ps (r40)
      - 0.75, 0.44 and 0.38 ps
    * - column of four, worst hold at FF (84 joined paths)
      - 79.1 ps
-     - -
+     - 68.4 ps (r40)
      - 84.4 ps
    * - SLVT share of the cells (limit 32%)
      - 8.5%, 4,449 of 52,579
-     - -
+     - 4.5%, 2,187 of 49,033 (r40)
      - 4.2%, 2,076 of 49,715
-   * - standard cells at SS, full load and idle (limits 19.1 and 0.90 mW for 1.3, 15% idle)
+   * - standard cells at SS, full load and idle (limits 19.1 and 0.90 mW for 1.2 and 1.3, 15% idle)
      - 20.10 and 1.22 mW, 6.1%
-     - -
+     - 18.82 and 0.82 mW, 4.4% (r40)
      - 18.93 and 0.80 mW, 4.3%
    * - four-state runs of the RTL, synthesis and routed netlist
      - PASS
-     - -
+     - PASS (r40)
      - PASS
 
-Release 1.2's own checks ran only as far as the three failures above before
-it was withdrawn, and its other cells of the table were not read.
+The cells of release 1.2 marked r40 come from the release run below, whose
+databases equal r39's; in r39 its own checks were read only as far as the
+failures above.
 
 Release 1.3's SRAM clock lead was tried once more, with its aim raised from
 80 to 100 ps in a separate worktree. The tree stage then placed the SRAM
@@ -200,3 +201,58 @@ check, release 1.0's and 1.1's function benches (release 1.1's with the
 extra bench), the generator's check of ``bridge_reset.eco``, ``make
 eco1-bridge-reset``, and the placement, placed equivalence, early sign-off
 and floorplan checks of releases 1.0 and 1.3.
+
+r40: the release run
+--------------------
+
+r40 built commit c5f5129 from a clean clone with an empty build folder:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record FLOW_CORES=8
+
+It took 6,683 s (1 hour 51 minutes, from 00:33 to 02:25, beside the CI
+rehearsal and the working-tree runs) and ended with ``signoff: failed:
+rel12-checks narrow-checks``:
+
+.. code-block:: text
+
+   SIGNOFF PASS portia_blw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS portia_blw_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   eco1-checks: every check passed
+   SIGNOFF OPEN portia_blw_rel12 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+   rel12-checks: failed: rel12-check-floorplan rel12-scan-links rel12-scan-shift rel12-sram-lead
+   SIGNOFF PASS portia_blw_narrow: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   narrow-checks: failed: rel12-scan-links rel12-sram-lead
+
+The lock check has nothing to compare in a clone outside the project's
+folder, and ``--record`` writes the figures instead of checking them; the
+recorded rows of releases 1.1 to 1.3 in ``runs/signoff.csv`` are r40's,
+and release 1.0's rows are unchanged. Release 1.2's floorplan check failed
+with the chain trace of commit c5f5129, which stopped in a repeater tree;
+the trace of commit 044dd07 reports its true chains, 1,047 to 1,050 flops,
+which still fail its balance item. Release 1.2 was then withdrawn.
+
+Every final DEF equals r39's byte for byte, and release 1.0's equals r36's:
+
+.. code-block:: text
+
+   1455ece18585e2604c8dd5eb3b400ef6a70eafe90a738d123d47d6beac07f7b7  release 1.0, build/flow
+   600df43775d4b16f01a56d6b571741c90e5a59e628c81048a7f4c3281796708b  release 1.1, build/eco1/flow
+   1b60abe3e0465faea68286e48e12a181997b98ddca3df52ea74d5ae7f7a41248  release 1.2, build/rel12/flow
+   1905ae360fed4c2f53af0c114887905eb3cdbf1f64e87936087ee7a8de7c7cf4  release 1.3, build/narrow/flow
+
+The README's figures of releases 1.1 and 1.3 are r40's. ``doc/layout.png``
+is release 1.3's routed layout and ``doc/stacked_pair_narrow.png`` its
+stacked pair, both drawn by r40; the second is byte for byte r36's.
+
+Release sign-off of releases 1.1 and 1.3
+----------------------------------------
+
+``signoff run signoff/portia_blw_eco1.toml --release`` in the working tree,
+on a release 1.1 database byte for byte r40's, gave:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS portia_blw_eco1: 31 passed; not applicable: antenna, rebuilt, levels

@@ -445,7 +445,7 @@ hold repair. Area is standard-cell area without the SRAMs.
 
    * - r40
      - c5f5129, releases 1.0 to 1.3; make signoff with --record in a clean clone from an empty build folder
-     - RESULT
+     - 1.0, 1.1 and 1.3 SIGNOFF PASS; 1.2 SIGNOFF OPEN on power, withdrawn; 1.1's own checks pass; 1.3's miss the SRAM clock lead and the scan-link bound; every final DEF equals r39's
      - as r39
      - 0
      - as r39
