@@ -392,7 +392,10 @@ clean clone of commit c5f5129, and its sign-off gave SIGNOFF PASS with the
 figures in the README. Two of its own checks miss their bounds on that
 layout: the SRAM clock pins lead the register mean by 33.8 to 40.1 ps
 (bound 40 ps), and 806 scan links cross clock branches by more than 4 ps
-(bound 600). The record is r38 to r40: the domain bridge's repair.
+(bound 600). A sign-off with ``--release`` on the same database caught seven
+of its eight faults and failed on the eighth, which delays the SRAM clock
+and cannot be told from the layout as built. The record is r38 to r40: the
+domain bridge's repair.
 
 Before the repair, run r36 built all four releases from a clean clone of
 commit 3b3cdd0 with ``make signoff``: releases 1.0, 1.1 and 1.3 gave SIGNOFF

@@ -256,3 +256,18 @@ on a release 1.1 database byte for byte r40's, gave:
 
    PASS  faults       3 of 3 items passed
    SIGNOFF PASS portia_blw_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The same with ``signoff/portia_blw_narrow.toml`` on release 1.3's database,
+byte for byte r40's, planted its eight faults and failed on one:
+
+.. code-block:: text
+
+   ERROR faults       7 of 8 items passed
+           error narrow_sram_clock_late: the command fails without the fault: make[1]: *** [mk/rel12.mk:171: rel12-sram-lead] Error 1
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL portia_blw_narrow (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The SRAM-lead check already fails on the layout as built, so the fault that
+delays the SRAM clock cannot be told from it. Release 1.3 is signed off by
+its SIGNOFF PASS of r40, and its release sign-off stays failed while the
+SRAM clock lead is under its bound.

@@ -25,9 +25,9 @@ The routed macro of release 1.3 (run r40, commit c5f5129).
 | Release | Slot | What it is | Sign-off | Run |
 |---|---|---|---|---|
 | 1.0 | released | the RTL as frozen, the base of the ECOs; its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS | r15, rebuilt unchanged in r22, r32, r36 and r40 |
-| 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair | SIGNOFF PASS | r40 |
+| 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair | SIGNOFF PASS, and PASS with `--release`, which plants its three faults | r40; `--release` on a database byte for byte r40's |
 | 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW), and two of its own checks missed | r32; laid out with the repair in r39 and r40 |
-| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS; two of its own checks missed (What is open) | r40 |
+| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS; two of its own checks missed (What is open), so `--release` fails on the fault that the SRAM-lead check already fails without | r40; `--release` on a database byte for byte r40's |
 
 The released slot is served by release 1.1 and the narrow slot by release
 1.3. What each release changed, and the runs and commits that built it, are
@@ -102,7 +102,9 @@ recover these and has been withdrawn (Release history, section Release 1.2).
   tree near the core's centre, whose wire to the SRAM rows takes about 80
   ps where the tree stage allows none; one attempt, an aim of 100 ps instead
   of 80, made the lead worse and was dropped, and the scan links were not
-  worked on. Sign-off and every target above pass.
+  worked on. Sign-off and every target above pass, but a sign-off with
+  `--release` fails: the fault that delays the SRAM clock cannot be told
+  from the layout as built, whose SRAM-lead check already fails.
 - Release 1.3's tree-stage hold margin of 12 ps, taken from release 1.2's
   99th percentile, lies under the derivative's own 13.18 ps of run r36, which
   was not measured again on r40's layout; sign-off hold is +12.1 ps at FF.
