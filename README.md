@@ -26,7 +26,7 @@ The routed macro of release 1.3 (run r40, commit c5f5129).
 |---|---|---|---|---|
 | 1.0 | released | the RTL as frozen, the base of the ECOs; its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS | r15, rebuilt unchanged in r22, r32, r36 and r40 |
 | 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair | SIGNOFF PASS, and PASS with `--release`, which plants its three faults | r40; `--release` on a database byte for byte r40's |
-| 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW), and two of its own checks missed | r32; laid out with the repair in r39 and r40 |
+| 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW); its compute scan chains differ by three flops, where the specification allows one, and its SRAM clock lead is under its bound | r32; laid out with the repair in r39 and r40 |
 | 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS; two of its own checks missed (What is open), so `--release` fails on the fault that the SRAM-lead check already fails without | r40; `--release` on a database byte for byte r40's |
 
 The released slot is served by release 1.1 and the narrow slot by release
