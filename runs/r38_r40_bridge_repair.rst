@@ -200,7 +200,10 @@ and gave ``15 passed, 0 failed`` in 365 s: the model's tests, the vector
 check, release 1.0's and 1.1's function benches (release 1.1's with the
 extra bench), the generator's check of ``bridge_reset.eco``, ``make
 eco1-bridge-reset``, and the placement, placed equivalence, early sign-off
-and floorplan checks of releases 1.0 and 1.3.
+and floorplan checks of releases 1.0 and 1.3. The same in a clean clone of
+commit 0e1324f, after the release run, gave ``15 passed, 0 failed`` in 464
+s; the commits between change only documents, records, ``tools/README.rst``
+and ``runs/signoff.csv``.
 
 r40: the release run
 --------------------
