@@ -183,8 +183,20 @@ their outputs switch at 201.2 to 208.6 ps: the feed net's wire and its
 eight added loads take about 80 ps, where ``flow/post_cts.tcl`` allows 45
 ps for the buffer and nothing for the wire, and its one correction pass
 found no better net. A feed choice that measures each candidate's delivered
-arrival, or a feed of the SRAMs' own from an earlier net, would address it;
-neither was tried. The scan-link crossings were not worked on.
+arrival, or a feed of the SRAMs' own from an earlier net, would address it.
+
+After r40 the first of these was tried once in the working tree, as a hook
+of release 1.3 alone after ``flow/post_cts.tcl``: each SRAM clock buffer in
+turn tried the eight candidate nets whose drivers switch nearest to the aim
+less the delay that its present feed delivered, measured its SRAM clock
+pin's arrival with each, and kept the nearest. The greedy choice did not
+converge: the later buffers loaded the nets that the earlier ones had
+taken, two buffers ended on a first-level net and six on the root gate's
+own net at the west edge, and the SRAM clock pins arrived at 238.1 to 292.7
+ps against an aim of 169.1 ps, behind the register mean of 249.1 ps. The
+run was stopped at the tree stage and the hook was not kept. A choice that
+weighs the eight feeds together, or a small tree of the SRAMs' own, is left
+open. The scan-link crossings were not worked on.
 
 Release 1.2 was withdrawn as a candidate (commit ff9581e): it missed its
 power goal again, its compute chains differ by three flops where the

@@ -100,8 +100,9 @@ recover these and has been withdrawn (Release history, section Release 1.2).
   above the re-stitch's bound of 600, a bound taken from run r26 and not
   derived. All eight SRAM clock buffers hang on one net of the register
   tree near the core's centre, whose wire to the SRAM rows takes about 80
-  ps where the tree stage allows none; one attempt, an aim of 100 ps instead
-  of 80, made the lead worse and was dropped, and the scan links were not
+  ps where the tree stage allows none. Two attempts made the lead worse
+  and were dropped: an aim of 100 ps instead of 80, and a feed chosen for
+  each SRAM in turn by the arrival it delivered. The scan links were not
   worked on. Sign-off and every target above pass, but a sign-off with
   `--release` fails: the fault that delays the SRAM clock cannot be told
   from the layout as built, whose SRAM-lead check already fails.
