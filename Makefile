@@ -9,7 +9,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: help vectors check-vectors model-test bench ci signoff early check-floorplan handoff clean
+.PHONY: help vectors check-vectors model-test bench ci signoff early check-floorplan handoff handoff-trial clean
 
 help:
 	@echo "vectors          regenerate tests/cases/*/ from the scenarios and the model"
@@ -24,8 +24,8 @@ help:
 	@echo "views            Liberty models at SS, TT and FF, SPEF, abstract and pin order"
 	@echo "check-liberty    every port arc of the models against the routed macro, within 5 ps"
 	@echo "check-stack      two copies stepped vertically: twin pins, straps and packet timing"
-	@echo "handoff          GDS, LEF, Liberty, pin order, netlist, SPEF and SDC into build/handoff"
-	@echo "handoff-trial    the hand-off as a user takes it: a column of four, pins, and each mode's SDC"
+	@echo "handoff          GDS, LEF, Liberty, pin order, netlist, SPEF and SDC of releases 1.1 and 1.3"
+	@echo "handoff-trial    each hand-off as a user takes it: a column of four, pins, and each mode's SDC"
 	@echo "checks           scan shift, four-state run, SLVT share, utilization and idle power"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          every level from a clean checkout to GDS, then the whole sign-off"
@@ -62,12 +62,13 @@ ci:
 # from the RTL to GDS, then the whole sign-off and the project's own checks,
 # for release 1.0, the release 1.1 ECO on its database and release 1.3, each
 # in its own folder; release 1.3 is built beside release 1.0 from the kept
-# syntheses and waited for before the hand-off, which writes every release's
-# views; every step runs, and the failures are listed at the end. Release 1.2,
-# a candidate withdrawn in run r40, is built and signed off only by its own
-# targets (rel12-final, rel12-checks and its configuration)
+# syntheses. Release 1.0 is the frozen base of the ECO and is not handed off,
+# so its own checks stop short of the hand-off, which the checks of releases
+# 1.1 and 1.3 write. Every step runs, and the failures are listed at the end.
+# Release 1.2, a candidate withdrawn in run r40, is built and signed off only
+# by its own targets (rel12-final, rel12-checks and its configuration)
 FINAL_DIR := build/flow/results/asap7/portia_blw/base
-SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack handoff handoff-trial
+SIGNOFF_OWN := insertion-delay-routed routed-timing check-liberty check-stack
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization idle-ratio
 SIGNOFF_FINAL := NETLIST=$(FINAL_DIR)/6_final.v DEF=$(FINAL_DIR)/6_final.def \
 	XCHECK_NETLISTS="synth=build/synth/portia_blw.v routed=$(FINAL_DIR)/6_final.v"
@@ -106,3 +107,9 @@ include tools/eco1.mk
 include mk/rel12.mk
 include tools/rel12.mk
 include mk/narrow.mk
+
+# the delivered releases' hand-off, release 1.1 in build/eco1/handoff and
+# release 1.3 in build/narrow/handoff
+handoff: eco1-handoff narrow-handoff
+
+handoff-trial: eco1-handoff-trial narrow-handoff-trial

@@ -50,7 +50,7 @@ ECO1_CHAIN_SPREAD ?= 4
 ECO1_CHECK_VARS = FLOW_WORK=$(ECO1_DIR)/flow VIEWS_DIR=$(ECO1_DIR)/views STACK_DIR=$(ECO1_DIR)/stack \
 	HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_TRIAL_DIR=$(ECO1_DIR)/handoff_trial CHECKS_DIR=$(ECO1_DIR)/checks \
 	$(foreach file,$(ECO1_RESULTS_FILES),-o $(file))
-ECO1_OWN := insertion-delay-routed check-liberty check-stack handoff handoff-trial
+ECO1_OWN := insertion-delay-routed check-liberty check-stack release-handoff release-handoff-trial
 ECO1_CHECKS := slvt-share utilization idle-ratio xcheck
 ECO1_CHECK_FILES = NETLIST=$(ECO1_NETLIST) DEF=$(ECO1_DEF) IDLE_BENCH=$(ECO1_SRC)/tb/portia_blw_tb.sv \
 	XCHECK_RTL="$(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))" \
@@ -100,18 +100,18 @@ eco1-clip-count: eco1-sources
 	  echo "eco1-clip-count: failed, see $(ECO1_CLIP_COUNT_LOG)"; exit 1; \
 	fi
 
-# the hand-off of release 1.1, written beside that of release 1.0 by make handoff
-.PHONY: eco1-handoff
-ifndef ECO1_VIEWS
-handoff: eco1-handoff
-endif
+# the hand-off of release 1.1, the released slot's, and its trial
+.PHONY: eco1-handoff eco1-handoff-trial
 eco1-handoff: eco1-final
-	$(MAKE) --no-print-directory handoff $(ECO1_CHECK_VARS) ECO1_VIEWS=1
+	$(MAKE) --no-print-directory release-handoff $(ECO1_CHECK_VARS)
+
+eco1-handoff-trial: eco1-handoff
+	$(MAKE) --no-print-directory release-handoff-trial $(ECO1_CHECK_VARS) -o release-handoff
 
 # picture of the ECO's routed layout
 .PHONY: eco1-layout-image
 eco1-layout-image: eco1-final
-	$(MAKE) --no-print-directory layout-image $(ECO1_CHECK_VARS) ECO1_VIEWS=1
+	$(MAKE) --no-print-directory layout-image $(ECO1_CHECK_VARS)
 
 # the status read swept by a compute reset (tests/cases/bridge_reset.eco),
 # the project's bench on the patched sources in a four-state run; sign-off runs

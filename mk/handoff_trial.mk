@@ -1,7 +1,5 @@
 # included after mk/views.mk and mk/checks.mk, whose Liberty and LEF lists it reads
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_TRIAL_DIR ?= build/handoff_trial
 HANDOFF_TRIAL_THREADS ?= 4
 
 # openroad reads no database of a later schema revision than its own, as the
@@ -9,9 +7,9 @@ HANDOFF_TRIAL_THREADS ?= 4
 HANDOFF_TRIAL_DATABASE ?= $(FLOW_RESULTS)/6_final.def
 HANDOFF_TRIAL_CELL_LEFS ?= $(CHECK_LEFS)
 
-.PHONY: handoff-trial
+.PHONY: release-handoff-trial
 
-handoff-trial: handoff
+release-handoff-trial: release-handoff
 	$(PYTHON) scripts/handoff_trial.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_TRIAL_DIR) \
 	  --database $(HANDOFF_TRIAL_DATABASE) --tech-lef $(VIEWS_TECH_LEF) --cell-lefs $(HANDOFF_TRIAL_CELL_LEFS) \
 	  --liberty $(VIEWS_LIBERTY_ss) --threads $(HANDOFF_TRIAL_THREADS)

@@ -35,10 +35,3 @@ NARROW_VARS = REL12_DIR=$(NARROW_DIR) REL12_CONFIG=$(NARROW_CONFIG) REL12_NAME=n
 
 narrow-%:
 	$(MAKE) --no-print-directory rel12-$* $(NARROW_VARS)
-
-# the hand-off of release 1.3, written beside the others by make handoff
-ifndef REL12_VIEWS
-ifndef ECO1_VIEWS
-handoff: narrow-handoff
-endif
-endif

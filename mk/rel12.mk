@@ -35,7 +35,7 @@ REL12_RECOVER_SCRIPT ?= flow/recover_power.tcl
 
 # the release 1.0 checks on the release 1.2 folder
 REL12_CHECK_VARS = VIEWS_DIR=$(REL12_DIR)/views STACK_DIR=$(REL12_DIR)/stack HANDOFF_DIR=$(REL12_DIR)/handoff \
-	HANDOFF_TRIAL_DIR=$(REL12_DIR)/handoff_trial CHECKS_DIR=$(REL12_DIR)/checks ECO1_VIEWS=1 REL12_VIEWS=1
+	HANDOFF_TRIAL_DIR=$(REL12_DIR)/handoff_trial CHECKS_DIR=$(REL12_DIR)/checks
 
 # hold cells by the stage that inserted them and by endpoint class, within
 # the release's bound of a quarter of release 1.1's 3,741
@@ -99,11 +99,11 @@ REL12_FILES = NETLIST=$(REL12_NETLIST) DEF=$(REL12_DEF) IDLE_BENCH=$(ECO1_SRC)/t
 # every own check on the release 1.2 database; the flow's results are held
 # old with -o, so that no stage runs again
 REL12_OLD := $(foreach file,$(REL12_RESULTS_FILES),-o $(file))
-REL12_OWN := insertion-delay-routed check-liberty check-stack handoff handoff-trial
+REL12_OWN := insertion-delay-routed check-liberty check-stack release-handoff release-handoff-trial
 REL12_CHECKS := slvt-share utilization idle-ratio xcheck
 REL12_CHAIN_SPREAD ?= 1
 
-.PHONY: rel12-checks rel12-scan-shift rel12-handoff rel12-layout-image
+.PHONY: rel12-checks rel12-scan-shift rel12-handoff rel12-handoff-trial rel12-layout-image
 
 rel12-scan-shift:
 	@$(PYTHON) scripts/scan_shift.py --netlist $(REL12_NETLIST) --work $(REL12_DIR)/checks/scan_shift \
@@ -131,10 +131,13 @@ rel12-checks:
 	if [ -n "$$failed" ]; then echo "$(REL12_NAME)-checks: failed:$$failed"; exit 1; fi; \
 	echo "$(REL12_NAME)-checks: every check passed"
 
-# the hand-off of release 1.2, a withdrawn candidate, which make handoff no
-# longer writes
+# the hand-off of this layout and its trial; make handoff writes release
+# 1.3's, and release 1.2, a withdrawn candidate, is handed off no more
 rel12-handoff: rel12-final
-	$(MAKE) --no-print-directory handoff $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
+	$(MAKE) --no-print-directory release-handoff $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)
+
+rel12-handoff-trial: rel12-handoff
+	$(MAKE) --no-print-directory release-handoff-trial $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD) -o release-handoff
 
 rel12-layout-image: rel12-final
 	$(MAKE) --no-print-directory layout-image $(REL12_FLOW_VARS) $(REL12_CHECK_VARS) $(REL12_OLD)

@@ -3,7 +3,6 @@
 VIEWS_TOP := portia_blw
 VIEWS_DIR := build/views
 STACK_DIR := build/stack
-HANDOFF_DIR := build/handoff
 VIEWS_CORNERS := ss tt ff
 VIEWS_THREADS ?= 4
 
@@ -47,7 +46,7 @@ VIEWS_NETLIST = $(VIEWS_DIR)/$(VIEWS_TOP).v
 VIEWS_LEF = $(VIEWS_DIR)/$(VIEWS_TOP).lef
 VIEWS_PINS = $(VIEWS_DIR)/$(VIEWS_TOP).pins
 
-.PHONY: views check-liberty check-stack handoff handoff-not-ready views-clean
+.PHONY: views check-liberty check-stack release-handoff handoff-not-ready views-clean
 
 views: $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_LEF) $(VIEWS_PINS)
 
@@ -124,17 +123,19 @@ check-stack: $(STACK_LEF) $(VIEWS_LIBS) $(VIEWS_NETLIST) $(VIEWS_SDC) scripts/ch
 	  > $(STACK_DIR)/stack_image.log 2>&1 || { tail -20 $(STACK_DIR)/stack_image.log; exit 1; }
 	@echo "stack: picture in $(STACK_DIR)/stacked_pair.png"
 
-# hand-off, from the final database only
+# hand-off of a delivered release into its own HANDOFF_DIR, from the final
+# database only; release 1.0, the frozen base of the ECOs, is never handed off
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(VIEWS_TOP), .gds .lef .pins .v \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) .func.sdc .shift.sdc)
 
 HANDOFF_READY = $(and $(wildcard $(FINAL_ODB)),$(wildcard $(FINAL_GDS)),$(filter $(FINAL_ODB),$(VIEWS_ODB)))
 
-handoff: $(if $(HANDOFF_READY),$(HANDOFF_FILES),handoff-not-ready)
+release-handoff: $(if $(HANDOFF_DIR),$(if $(HANDOFF_READY),$(HANDOFF_FILES),handoff-not-ready),handoff-not-ready)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	@ls -l $(HANDOFF_FILES)
 
 handoff-not-ready:
+	@$(if $(HANDOFF_DIR),,echo "handoff: written only for a delivered release, by make handoff"; exit 1)
 	@echo "handoff: needs $(FINAL_ODB) and $(FINAL_GDS), and the views from the former (now $(VIEWS_ODB))"
 	@exit 1
 
@@ -166,6 +167,6 @@ views-missing/%:
 	@exit 1
 
 views-clean:
-	rm -rf $(VIEWS_DIR) $(STACK_DIR) $(HANDOFF_DIR)
+	rm -rf $(VIEWS_DIR) $(STACK_DIR)
 
 include tools/views.mk

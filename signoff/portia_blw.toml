@@ -61,7 +61,7 @@ reason = "the transfer register holds still from the request toggle until the ac
 scheme = "qualified"
 from = ["u_domain_bridge.capture"]
 to = ["u_domain_bridge.status_data"]
-reason = "the capture register is loaded before the acknowledge toggles, and the management side takes it only once the acknowledge has passed its synchronizer"
+reason = "the capture register is loaded before the acknowledge toggles, and the management side takes it only once the acknowledge has passed its synchronizer; in this release that does not hold when a compute reset clears the capture register and the acknowledge during a read, so the management side can take the register as it clears; releases 1.1 and 1.3 carry the repair"
 
 # faults for the project's own checks, each planted in the run's copy of the project and its build
 # the commands hold make off the layout and views they read with -o, so that no flow stage runs again
@@ -154,16 +154,6 @@ build = "python3 tests/faults/stack_pin.py"
 command = "make check-stack -o build/views/portia_blw.lef -o build/views/portia_blw.v -o build/views/portia_blw_ss.lib -o build/views/portia_blw_tt.lib -o build/views/portia_blw_ff.lib"
 says = "do not line up"
 needs = ["build/views/portia_blw.lef", "build/views/portia_blw.v"]
-release = true
-
-# hand-off
-
-[[fault]]
-name = "handoff_pin_order_swapped"
-build = "python3 tests/faults/pin_order_swap.py"
-command = "make handoff-trial -o handoff"
-says = "handoff-trial: pins: FAIL"
-needs = ["build/handoff/portia_blw.lef", "build/handoff/portia_blw.v", "build/flow/results/asap7/portia_blw/base/6_final.def"]
 release = true
 
 # placed layout, as CI checks it

@@ -139,3 +139,13 @@ build = "python3 tests/faults/eco1_count_saturates.py"
 command = "make eco1-clip-count -o build/eco1/src/applied"
 says = "CLIP COUNT FAIL"
 needs = ["build/eco1/src/rtl/blw_far_config.sv"]
+
+# hand-off of the released slot
+
+[[fault]]
+name = "handoff_pin_order_swapped"
+build = "python3 tests/faults/pin_order_swap.py"
+command = "make eco1-handoff-trial -o eco1-handoff"
+says = "handoff-trial: pins: FAIL"
+needs = ["build/eco1/handoff/portia_blw.lef", "build/eco1/handoff/portia_blw.v", "build/eco1/flow/results/asap7/portia_blw/base/6_final.def"]
+release = true

@@ -2,7 +2,7 @@ import re
 
 from built_file import read, replace
 
-path = "build/handoff/portia_blw.pins"
+path = "build/eco1/handoff/portia_blw.pins"
 first, second = "pkt_in_data[5]", "pkt_in_data[4]"
 
 # the two names traded between their rows, as a hand edit of the file would leave them
