@@ -16,3 +16,10 @@ export OUTLINE_ASPECT_MAX = 1.3
 # from SRAM 6, lanes 8 to 15 from SRAMs 2, 3, 5 and 7, so each row holds one
 # half and the lanes of a half face one row across the band
 export SRAM_ROWS = north {0 4 6 1} south {2 5 7 3}
+
+# clock tree
+# the SRAM clock pins get a small tree of their own, fed from the one
+# register-tree net that sets them SRAM_CLOCK_LEAD ahead of the registers
+export SRAM_CLOCK_TREE_TCL = $(LAYOUT_DIR)sram_clock_tree.tcl
+# the compute chains are dealt out again by leaf net once the tree is built
+export SCAN_RESTITCH_REGROUP = 1

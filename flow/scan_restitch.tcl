@@ -1,5 +1,6 @@
 # scan chains again, from the tree as built
-# Each chain keeps its flops and gets a new order in which a link joins two
+# Each chain keeps its flops, or its length where SCAN_RESTITCH_REGROUP deals
+# the compute chains out again, and gets a new order in which a link joins two
 # flops on one leaf clock net, or crosses to a flop whose clock arrives at most
 # SCAN_LINK_BOUND_PS after the launching flop's, at the fast corner and as the
 # hold check sees them (late capture, early launch, less the pessimism of the
@@ -398,14 +399,19 @@ foreach chain $chains {
 }
 
 # links kept as placed: placement repair buffered them, or the launching
-# flop has too little setup slack for the load of a new link
+# flop has too little setup slack for the load of a new link. Chains dealt
+# out by leaf net keep only the first kind: a kept link splits its leaf net's
+# group, and the reach below already holds a flop under 30 ps of slack to its
+# nearest unit or 5 um.
+set regroup [expr { [env_var_exists_and_non_empty SCAN_RESTITCH_REGROUP] && $::env(SCAN_RESTITCH_REGROUP) }]
+set slack_floor [expr { $regroup ? -1e9 : 30.0 }]
 set held 0
 foreach chain $chains {
   set order [lindex $chain 0]
   for { set k 0 } { $k + 1 < [llength $order] } { incr k } {
     set flop [lindex $order $k]
     set next [lindex $order [expr { $k + 1 }]]
-    if { ![info exists ::follower($flop)] && ($::link_repeaters($next) > 0 || $::setup_slack($flop) < 30.0) } {
+    if { ![info exists ::follower($flop)] && ($::link_repeaters($next) > 0 || $::setup_slack($flop) < $slack_floor) } {
       set ::follower($flop) $next
       incr held
     }
@@ -589,6 +595,108 @@ proc port_center { name } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# flops of each chain
+# The placed strips are about 21 um wide, and a leaf net's flops spread over
+# up to 40 um, so most leaf nets fall into two or three chains, and each
+# share costs its chain a crossing between leaf nets. With
+# SCAN_RESTITCH_REGROUP the compute chains are dealt out again as strips of
+# whole leaf nets, west to east by the nets' mean x, each chain keeping its
+# placed length; a leaf net at a strip's edge is split between two chains.
+proc unit_x { unit } {
+  return [lindex $::location([lindex $unit 0]) 0]
+}
+
+proc deal_by_leaf { orders } {
+  set followers {}
+  set all {}
+  foreach order $orders {
+    foreach flop $order {
+      lappend all $flop
+      if { [info exists ::follower($flop)] } {
+        lappend followers $::follower($flop)
+      }
+    }
+  }
+  set groups [dict create]
+  foreach flop $all {
+    if { $flop in $followers } {
+      continue
+    }
+    set unit [unit_of $flop]
+    set entry_net [lindex $::flop_clock([lindex $unit 0]) 0]
+    set exit_net [lindex $::flop_clock([lindex $unit end]) 0]
+    set key [expr { $entry_net eq $exit_net ? $entry_net : "unit [lindex $unit 0]" }]
+    dict lappend groups $key $unit
+  }
+  set keyed {}
+  dict for {key units} $groups {
+    set sum 0.0
+    set count 0
+    foreach unit $units {
+      foreach flop $unit {
+        set sum [expr { $sum + [lindex $::location($flop) 0] }]
+        incr count
+      }
+    }
+    set by_x [lsort -real -index 0 [lmap unit $units { list [unit_x $unit] $unit }]]
+    lappend keyed [list [expr { $sum / $count }] [lmap entry $by_x { lindex $entry 1 }]]
+  }
+  set queue [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+
+  # chains from west to east by their scan_in pins, each to its placed length
+  set ports {}
+  for { set i 0 } { $i < [llength $orders] } { incr i } {
+    lappend ports [list $i [lindex [port_center "scan_in\[$i\]"] 0]]
+  }
+  set members [lrepeat [llength $orders] {}]
+  set split 0
+  foreach entry [lsort -integer -index 1 $ports] {
+    set i [lindex $entry 0]
+    set need [llength [lindex $orders $i]]
+    set taken {}
+    while { $need > 0 && [llength $queue] > 0 } {
+      set units [lindex $queue 0]
+      set size [llength [concat {*}$units]]
+      if { $size <= $need } {
+        set taken [concat $taken {*}$units]
+        incr need -$size
+        set queue [lrange $queue 1 end]
+        continue
+      }
+      # west part of the group, unit by unit, to the exact length
+      set rest {}
+      foreach unit $units {
+        if { [llength $unit] <= $need } {
+          set taken [concat $taken $unit]
+          incr need -[llength $unit]
+        } else {
+          lappend rest $unit
+        }
+      }
+      if { [llength $rest] == [llength $units] } {
+        break
+      }
+      lset queue 0 $rest
+      incr split
+    }
+    if { $need != 0 } {
+      error "scan chain $i: [expr { [llength [lindex $orders $i]] - $need }] flops dealt, not [llength [lindex $orders $i]]"
+    }
+    lset members $i $taken
+  }
+  if { [llength $queue] > 0 } {
+    error "[llength [concat {*}[concat {*}$queue]]] flops left over after dealing the chains"
+  }
+  puts "flow: compute chains dealt out by leaf net: [dict size $groups] groups, $split split between two chains"
+  return $members
+}
+
+set members [lmap chain $chains { lindex $chain 0 }]
+if { $regroup } {
+  set dealt [deal_by_leaf [lrange $members 0 [expr { $compute_chains - 1 }]]]
+  set members [concat $dealt [lrange $members $compute_chains end]]
+}
+
 # new orders
 set orders {}
 set report [open $::env(REPORTS_DIR)/4_scan_restitch.rpt w]
@@ -596,9 +704,9 @@ puts $report "chain\tposition\tlaunch\tcapture\tlaunch_leaf\tcapture_leaf\tlaunc
 set totals {0 0 0 0.0}
 set totals_before {0 0 0 0.0}
 for { set i 0 } { $i < $chain_count } { incr i } {
-  lassign [lindex $chains $i] order head
-  set ordered [new_order $order [port_center "scan_in\[$i\]"] [port_center "scan_out\[$i\]"]]
-  if { [lsort $ordered] ne [lsort $order] } {
+  set order [lindex $chains $i 0]
+  set ordered [new_order [lindex $members $i] [port_center "scan_in\[$i\]"] [port_center "scan_out\[$i\]"]]
+  if { [lsort $ordered] ne [lsort [lindex $members $i]] } {
     error "chain $i: the new order does not hold the chain's own flops"
   }
   lappend orders $ordered
@@ -666,11 +774,12 @@ proc qn_net { flop } {
 
 for { set i 0 } { $i < $chain_count } { incr i } {
   lassign [lindex $chains $i] order head
-  # a link that the new order keeps stays as placed, repeaters and all
+  # a link that the new order keeps stays as placed, repeaters and all; a
+  # chain's new first flop may have headed another chain
   set net $head
   set previous ""
   foreach flop [lindex $orders $i] {
-    if { $previous ne [dict get $placed_before $flop] } {
+    if { $previous ne [dict get $placed_before $flop] || ($previous eq "" && [[$flop findITerm SI] getNet] ne $head) } {
       set si [$flop findITerm SI]
       $si disconnect
       $si connect $net
