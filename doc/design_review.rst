@@ -389,3 +389,58 @@ changed as stated below, and the first layout run used them.
      - minor
      - About 0.09 uW a cell, from r32's 13 uW for 144 cells.
      - power by class from the derivative's sign-off run
+
+Review of release 1.3's SRAM clock tree and chain dealing
+---------------------------------------------------------
+
+The plan's section Clock tree, SRAM lead and scan of the derivative was
+changed after run r40, when two own checks missed on the layout with the
+domain bridge's repair. A reviewer who had no part in the change read it
+with the requirements and the plan alone and worked the cases below. The
+plan was then corrected as stated. The review was held after the working
+tree's runs r41 had built the change, not before them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D18
+     - A feed picked by arrival alone could be a net of the 48 registers ahead of the root gate, or a net below another clock gate. The SRAM tree's eleven buffers and the eight SRAM clocks would then run while the port sleeps, or stop with an unrelated gate.
+     - serious
+     - The script tries only nets of the tree below the root gate that pass no other clock gate and no inversion, which the plan now states. r42 feeds the tree from the root gate's own output net.
+     - the tree stage's log (feed net); ``make narrow-checks`` (idle-ratio)
+   * - D19
+     - The feed and root size are chosen by the mean of the eight pins, but the check bounds each pin. A root buffer beside a feed near the north row would put the rows about 35 ps apart, and the nearest north pin at about 109 ps of lead, over the 100 ps bound.
+     - moderate
+     - No change. The chosen feed is the root gate's net at mid-height on the west edge, about equally far from both rows. The plan states the reliance, and the pin-by-pin check shows a breach.
+     - ``make narrow-sram-lead``, 65.9 to 71.4 ps in r42
+   * - D20
+     - Cutting the dealt strips at fixed flop counts could split a synchronizer pair or a buffered link, leave a first stage at a chain's end, or change two chain lengths and so two ``scan_out`` inversions.
+     - moderate
+     - Pairs and buffered links are units that are never split. A strip's edge takes whole units up to the exact placed length, and the script stops with an error if it cannot. The plan now states this.
+     - ``make narrow-scan-links`` (first stages, lengths); ``make narrow-scan-shift`` (lengths, inversions)
+   * - D21
+     - The plan cited a rule holding low-slack flops to their nearest flop or 5 um that its section on the re-stitch does not state. A flop with 10 ps of slack that ends its leaf net's group can still link 15 um away.
+     - moderate
+     - The plan now states the reach rule and that such a link can exceed 5 um, and leaves it to sign-off's setup check.
+     - sign-off slack, +23.6 ps at SS in r42
+   * - D22
+     - The 4 ps link bound rests on a 10 ps hold margin, under the derivative's 12 and 14 ps repair margins, so links within the bound can still take hold cells.
+     - minor
+     - As D14: the bound stays, and the hold cells by class count those links.
+     - ``make narrow-hold-cells``, 215 on links across branches in r42
+   * - D23
+     - At a lead of 40 ps the write-data pins keep about 12 ps of hold at FF, under the 14 ps margin of the routed ECO, so the check's lower bound of 40 ps lets them take hold cells again.
+     - minor
+     - No change to the check's bounds. The layout keeps 65.9 ps, and the hold cells on SRAM inputs are counted by class.
+     - ``make narrow-hold-cells``, 3 cells on SRAM inputs in r42
+   * - D24
+     - The plan's table of expected figures counted 8 SRAM clock buffers, where the tree has 11.
+     - minor
+     - Table corrected.
+     - the plan

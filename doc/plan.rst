@@ -996,11 +996,49 @@ SLVT buffers, 20 sinks a cluster within 40 um, 40 ps skew target). From the
 root the farthest register lies about 146 + 64 = 210 um away in Manhattan
 distance, against 196 + 48 = 244 um in the released slot, so the insertion
 delay is expected at or below release 1.2's 287.3 ps (r32), within the 350
-ps bound. The SRAM clock buffers are fed 80 ps ahead of the register mean
-(``SRAM_CLOCK_LEAD``), and the lead that the wire allows is checked between
-40 and 100 ps, as in release 1.2. The eight chains are stitched by location
-after global placement and again from the tree as built, with the 4 ps link
-bound and the crossing count of release 1.2.
+ps bound.
+
+The SRAM clock pins get a small tree of their own
+(``flow/sram_clock_tree.tcl``). Release 1.2's choice of a feed net for each
+SRAM by its driver's arrival put all eight SRAM clock buffers of the narrow
+layout on one net near the core's centre, 40 to 60 um from the rows, whose
+wire and loads took about 80 ps that the choice did not see (run r39). The
+tree has a BUFx12f beside each SRAM clock pin, since the pin's 25 fF took a
+BUFx4 55 ps at SS, a BUFx12f for each row beside the pin nearest the row's
+middle, and a root buffer beside the register-tree net that feeds it. The
+feed and the root buffer's size (BUFx4 to BUFx12f) are chosen together, by
+the mean arrival that they give the SRAM pins with placement parasitics,
+nearest 80 ps (``SRAM_CLOCK_LEAD``) ahead of the register mean at SS. The
+nets tried are those of the tree below the root gate that pass no other
+clock gate and no inversion, so the SRAM clocks stop with the registers'
+when the port sleeps. Only nets that switch at least 60 ps ahead of the aim
+are tried, since three buffers take at least that. The lead that the routed
+layout keeps is checked pin by pin between 40 and 100 ps at SS, as in
+release 1.2. The choice takes the mean of the eight pins, so it relies on a
+feed about as far from both rows as the root gate at mid-height on the west
+edge is. A feed near one row would set that row's pins apart by the wire
+between the rows, and the pin-by-pin check would show it.
+
+The eight chains are stitched by location after global placement and again
+from the tree as built, with the 4 ps link bound and the crossing limit of
+release 1.2. Seven compute strips share the 148 um core, about 21 um each,
+and a leaf net's flops spread over up to 40 um, so with release 1.2's
+re-stitch most leaf nets fell into two or three chains, and each share cost
+its chain a crossing. Release 1.3's re-stitch therefore deals the compute
+chains out again as strips of whole leaf nets (``SCAN_RESTITCH_REGROUP``),
+west to east by each net's mean x, and splits a net only at a strip's edge.
+A synchronizer's first stage with its second, and a link that placement
+repair buffered, are units that are never split: a strip's edge takes whole
+units from the west part of the net up to the chain's exact length. Each
+chain keeps its placed length, so the lengths and the inversion at each
+``scan_out`` stay those of the placed stitch. Only links that placement
+repair buffered stay as placed. A flop with less than 30 ps of setup slack
+can then get a new link, which the reach rule of the re-stitch limits: a
+new link from a flop with ``s`` ps of setup slack may reach min(40, (s -
+20) / 2) um, and always the nearest unit left, so a flop under 30 ps takes
+its nearest unit or one within 5 um. The nearest unit can still lie farther
+when such a flop ends its leaf net's group, so sign-off's setup check is
+what holds these links.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1053,7 +1091,8 @@ Expected figures
        50 um narrower
    * - tree buffers (``clk`` and SRAM buffers)
      - 762 and 8
-     - about the same, the sink count is unchanged
+     - about the same for ``clk``, the sink count is unchanged; 11 SRAM
+       buffers in their own tree
    * - insertion delay at SS
      - 287.3 ps
      - 270 to 290 ps

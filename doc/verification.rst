@@ -274,7 +274,9 @@ out again, so their function is verified with release 1.1's bench, model
 and vectors and its design file, ``eco/design.json``. Sign-off's bench,
 coverage and mutant checks of the patched design run once for all of them
 (``make eco1-bench`` in CI). What is new is the netlist of each layout: the
-scan order, the scan enable tree, the repairs and the threshold voltages.
+scan order, the scan enable tree, the repairs and the threshold voltages,
+and in release 1.3 also which flops each compute chain holds and the SRAM
+clock tree.
 CI proves release 1.3's placed netlist equal to the patched RTL with
 ``scan_en`` held low (``make narrow-equivalence``). Sign-off proves each
 final netlist equal to the synthesized one and to the patched RTL, and runs
