@@ -2,86 +2,30 @@ Portia-BLW integration notes
 ============================
 
 Portia-BLW is the baseline wander canceller and slicer of one 10GBASE-T1
-receiver port, hardened flat on ASAP7 as a macro of 197.91 by 97.2 um with
-eight fakeram7_128x64 SRAMs. The chip places four copies in a column between
-the equalizers and the FEC. The copies are joined by abutment, so that the
-packet stream and the scan chains pass from the south pins of one copy into
-the north pins of the next with no wire of the top. Behaviour is given in the
-Portia-BLW specification, ports and registers in the Portia-BLW interface,
-and the floorplan, power grid and clock tree in the Portia-BLW physical plan.
-Figures of the layout come from run r15 and are collected in the last
-section.
+receiver port, hardened flat on ASAP7 with eight fakeram7_128x64 SRAMs. Two
+releases are handed off, with the same function, ports, pin order,
+constraints and modes: release 1.1 for the released slot, a macro of 197.91
+by 97.2 um, and release 1.3 for the narrow slot, a macro of 148.122 by
+129.6 um. The chip places four copies in a column between the equalizers
+and the FEC. The copies are joined by abutment, so that the packet stream
+and the scan chains pass from the south pins of one copy into the north pins
+of the next with no wire of the top. Behaviour is given in the Portia-BLW
+specification, ports and registers in the Portia-BLW interface, and the
+floorplan, power grid and clock tree in the Portia-BLW physical plan. This
+page describes release 1.1 unless a section names release 1.3. Figures of
+the layout come from run r42 and are collected in the last section.
 
-Release 1.1
------------
+Release 1.1, the released slot
+------------------------------
 
-Release 1.1 adds the ESTIMATE_CLIPS status register at address 0x16 and
-repairs the domain bridge, so that a status read caught by a compute reset
-answers OK only with the snapshot captured for it, or UNAVAILABLE
-(specification, section Domain bridge). Nothing else changes at the ports:
-the pins, their order, the outline, the grid and the clock tree's structure
-are those of release 1.0, and a read of 0x16 that answered ERROR now answers
-with the count. It is an ECO on the 1.0 database, so the 1.1 views replace
-the 1.0 views one for one. Run r40 built it with the repair; its figures
-are in the README, and its register clock mean is 204.5 ps at SS, 157.9 ps
-at TT and 133.5 ps at FF, as before the repair. ``make
-handoff`` writes the 1.0 views into ``build/handoff`` and the 1.1 views into
-``build/eco1/handoff``, each with a ``SHA256SUMS`` file, and the description
-below holds for both. The figures of this page are those of release 1.0
-(run r15) unless a row names a run of release 1.1.
-
-Release 1.2
------------
-
-Release 1.2 was withdrawn as a candidate in run r40 (Release history), and
-``make handoff`` no longer writes its views. What follows describes it as
-built in run r32, before the domain bridge's repair.
-
-Release 1.2 has the function, pins, pin order, outline and upper grid of
-release 1.1, laid out anew: its placement, clock tree, scan order and
-threshold voltages are new. ``make rel12-handoff`` writes its views into
-``build/rel12/handoff``. They replace the 1.1 views one for one at the pins,
-but the timing of the macro changes, and two changes reach the chip:
-
-- The compute clock reaches the registers later. The mean arrival at the
-  registers is about 257 ps at SS (release 1.1: 204 ps), and 163 ps at FF
-  (133 ps), and the SRAM clock pins come about 57 ps ahead of that mean. A
-  chip tree balanced for release 1.1 must be balanced again from release
-  1.2's models, whose arcs carry the new latency. Left as it was, it clocks
-  the macro's registers about 30 ps late at FF against the equalizer and FEC
-  registers.
-- The scan chains hold 1,048 or 1,049 flops in the compute domain and 270
-  in the management domain, as before, but which flops a chain holds and in
-  what order are new, so scan patterns must be generated again from release
-  1.2's netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure of release 1.2 (run r32)
-     - Value
-     - Source
-   * - Compute-clock insertion delay, SS
-     - 255.0 ps mean at the registers, 287.3 ps at most, 194.7 to 198.4 ps at the SRAM clock pins (bound 350 ps)
-     - ``make rel12-checks`` (insertion)
-   * - Register clock mean at SS, TT and FF
-     - 257.8, 196.1 and 163.2 ps
-     - sign-off ``clocks``
-   * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.67 ps at SS, 0.47 ps at TT and 0.40 ps at FF (TT and FF from the reports of run r36)
-     - ``make rel12-checks`` (check-liberty)
-   * - Hand-off trial, worst joined hold
-     - 61.6 ps at FF (``scan_out[6]`` into the next copy's ``scan_in[6]``)
-     - ``make rel12-checks`` (handoff-trial)
-   * - Static IR drop of the macro, workload
-     - 1.11% (7.8 mV) of 0.7 V
-     - sign-off ``ir``
-   * - Power, workload, TT
-     - 47.39 mW, 30.88 mW of it in the SRAMs (an estimate)
-     - sign-off ``power``
-   * - Standard cells at SS, full load and idle
-     - 18.88 mW and 0.82 mW
-     - ``make rel12-checks`` (idle-ratio)
+Release 1.1 is built as an ECO on the routed database of release 1.0, the
+frozen base of the ECOs, which is not handed off. It has the ESTIMATE_CLIPS
+status register at address 0x16, and its domain bridge answers a status
+read caught by a compute reset OK only with the snapshot captured for it,
+or UNAVAILABLE (specification, section Domain bridge). ``make handoff``
+writes its views into ``build/eco1/handoff`` with a ``SHA256SUMS`` file. Its
+register clock mean is 204.5 ps at SS, 157.9 ps at TT and 133.5 ps at FF
+(sign-off ``clocks``, run r42).
 
 Release 1.3, the narrow slot
 ----------------------------
@@ -96,7 +40,7 @@ the released slot, with the same files and the same description as below.
    :header-rows: 1
 
    * - Item
-     - Released slot (releases 1.0 and 1.1)
+     - Released slot (release 1.1)
      - Narrow slot (release 1.3)
    * - outline
      - 197.91 by 97.2 um (18 M8 pitches)
@@ -120,54 +64,54 @@ the released slot, with the same files and the same description as below.
      - VSS and VDD every 21.6 um
      - VSS and VDD every 20.659 um
    * - register clock mean at SS (FF), sign-off ``clocks``
-     - 204.5 ps (133.5 ps), release 1.1, run r40
-     - 232.1 ps (146.6 ps), run r40
+     - 204.5 ps (133.5 ps), run r42
+     - 221.6 ps (139.4 ps), run r42
 
 The pin order file lists the same pins in the same order on each edge, and
 only the offsets change. Within the narrow column each copy's south pins
 meet the next copy's north pins at the same x, as in the released slot. The
-register clock of release 1.3 arrives about 28 ps later at SS than release
-1.1's (13 ps at FF), so a chip tree must be balanced from release 1.3's own
-models. Scan
-patterns must be generated from release 1.3's netlist, because its chains
-hold other flops in another order, with the same lengths.
+register clock of release 1.3 arrives about 17 ps later at SS than release
+1.1's (6 ps at FF), so a chip tree must be balanced from release 1.3's own
+models. Scan patterns must be generated from release 1.3's netlist, because
+its chains hold other flops in another order. The SRAM clock pins have a
+small tree of their own and lead the register mean by 65.9 to 71.4 ps at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of release 1.3 (run r40)
+   * - Figure of release 1.3 (run r42)
      - Value
      - Source
    * - Compute-clock insertion delay, SS
-     - 229.8 ps mean at the registers, 258.9 ps at most, 189.7 to 196.0 ps at the SRAM clock pins (bound 350 ps)
+     - 220.4 ps mean at the registers, 247.0 ps at most, 149.0 to 154.5 ps at the SRAM clock pins (bound 350 ps)
      - ``make narrow-checks`` (insertion)
    * - Register clock mean at SS, TT and FF
-     - 232.1, 176.2 and 146.6 ps
+     - 221.6, 168.2 and 139.4 ps
      - sign-off ``clocks``
    * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.75 ps at SS, 0.44 ps at TT and 0.38 ps at FF
+     - 636 of 636 port arcs compared at each corner, within 0.70 ps at SS, 0.40 ps at TT and 0.48 ps at FF
      - ``make narrow-checks`` (check-liberty)
    * - Stacked pair, packet paths at SS
-     - 3,171.0 ps of setup margin in the 4 ns period, 245.3 ps of hold
+     - 3,285.6 ps of setup margin in the 4 ns period, 252.2 ps of hold
      - ``make narrow-checks`` (check-stack)
    * - Hand-off trial, column of four, worst joined hold
-     - 84.4 ps at FF (``scan_out[3]`` into the next copy's ``scan_in[3]``)
+     - 72.4 ps at FF (``scan_out[6]`` into the next copy's ``scan_in[6]``)
      - ``make narrow-checks`` (handoff-trial)
    * - Static IR drop of the macro, workload
-     - 1.09% (7.6 mV) of 0.7 V
+     - VSS 1.09% (7.6 mV, at SRAM 1), VDD 0.84% (5.9 mV, at SRAM 6), of 0.7 V
      - sign-off ``ir``
    * - Power, workload, TT
-     - 47.41 mW, 30.87 mW of it in the SRAMs (an estimate)
+     - 47.48 mW, 30.88 mW of it in the SRAMs (an estimate)
      - sign-off ``power``
    * - Standard cells at SS, full load and idle
-     - 18.93 mW and 0.80 mW
+     - 19.00 mW and 0.81 mW
      - ``make narrow-checks`` (idle-ratio)
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final routed database of each
-release.
+release that is handed off.
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +168,15 @@ clock energy.
 Stacking
 --------
 
-The macro is stepped vertically at its height, 97.2 um, which is 18 pitches
-of the M8 straps, in the same orientation. Each north pin meets its south
+The macro is stepped vertically at its height, 97.2 um (release 1.3: 129.6
+um), which is 18 (24) pitches of the M8 straps, in the same orientation. Each north pin meets its south
 twin at the same x offset, layer and width (``pkt_in_*`` meets ``pkt_out_*``
 and ``scan_in[i]`` meets ``scan_out[i]``). The M9 supply straps meet end to
 end at the same x and width, and the M8 straps, which run east-west, keep
-their 5.4 um pitch across the seam. ``make check-stack`` places two copies
-this way from the abstract, checks the pins and straps, and times the joined
-packet paths through the models.
+their 5.4 um pitch across the seam. The stack check of ``make eco1-checks``
+and ``make narrow-checks`` places two copies this way from the abstract,
+checks the pins and straps, and times the joined packet paths through the
+models.
 
 The top drives the north pins of the northernmost copy and takes the south
 pins of the southernmost: ``pkt_in_*`` and ``scan_in`` in, ``pkt_out_ready``
@@ -367,21 +312,21 @@ the south edge, at the same x offset, and no chain crosses a clock domain.
 
    * - Chain
      - Shift clock
-     - Flops a copy (r15)
+     - Flops a copy (r42)
      - Flops in a column of four
      - ``scan_out`` of a copy
      - ``scan_out`` of the column
-   * - 0 to 5
+   * - 0, 3, 4 and 6
      - ``clk``
-     - 1,046 each
-     - 4,184 each
-     - true
-     - true
-   * - 6
-     - ``clk``
-     - 1,047
-     - 4,188
+     - 1,049 each
+     - 4,196 each
      - inverted
+     - true
+   * - 1, 2 and 5
+     - ``clk``
+     - 1,048 each
+     - 4,192 each
+     - true
      - true
    * - 7
      - ``mgmt_clk``
@@ -390,15 +335,17 @@ the south edge, at the same x offset, and no chain crosses a clock domain.
      - true
      - true
 
-The lengths are those of the scan stitch log of run r15 and of
-``make scan-shift``, which flushed each chain through the routed netlist,
-7,593 flops in all. In a column, ``scan_out[i]`` of each copy abuts
-``scan_in[i]`` of the copy below, so chain ``i`` of the column runs through
-the four copies from north to south. The ASAP7 scan flop has only an
-inverted output and every link takes it, so flop ``k`` of a column chain,
-counted from 1 at the top's ``scan_in``, holds the bit shifted in inverted
-when ``k`` is even. The abutted pins add no inversion. Loading the longest
-column chain takes 4,188 shift cycles, 41.9 us at 100 MHz.
+The lengths are those of release 1.1's routed netlist, whose chains
+``make eco1-checks`` (scan-shift) flushed one by one, 7,610 flops in all.
+Release 1.3's chains have the same lengths in another order of chains
+(1,048, 1,049, 1,048, 1,049, 1,048, 1,049, 1,049 and 270 flops), and its
+``scan_out`` is inverted exactly on the chains of odd length. In a column,
+``scan_out[i]`` of each copy abuts ``scan_in[i]`` of the copy below, so chain
+``i`` of the column runs through the four copies from north to south. The
+ASAP7 scan flop has only an inverted output and every link takes it, so
+flop ``k`` of a column chain, counted from 1 at the top's ``scan_in``, holds
+the bit shifted in inverted when ``k`` is even. The abutted pins add no inversion. Loading the longest
+column chain takes 4,196 shift cycles, 42.0 us at 100 MHz.
 
 The hand-off trial times every join of a column of four copies from the
 abstract and the models, in both modes at each corner, the 24 scan joins
@@ -415,12 +362,15 @@ x = 1.28 um and the first VDD strap at x = 12.08 um. Below them the grid has
 east-west M8 straps (0.4 um, 18 of each net, obstructions in the abstract),
 M7, M6 and M5 straps and the M1 and M2 rails, as the physical plan describes
 (section Power grid). The SRAMs take their supply on M4 from the M5 straps.
+Release 1.3 has 7 VDD and 8 VSS straps on M9 every 10.33 um on average (a
+pitch of 20.659 um for each net) and 24 M8 straps of each net.
 
 In a column the M9 straps of the copies meet end to end, so each strap runs
 through all four copies. The macro's own drop was analysed with the supply
 held ideal at every M9 pin shape, at the workload's power at TT, so the
 chip's grid should reach every strap of every copy. A column fed only at its
-ends adds the drop along 389 um of strap, which was not analysed.
+ends adds the drop along 389 um of strap (518 um in release 1.3), which was
+not analysed.
 
 The specification's limit is 2% of the supply on each rail. The macro's own
 static drop and the share of the 2% left to the chip's grid between its
@@ -452,7 +402,7 @@ holds one signal pin in six columns separated by spaces:
      - extent of the pin along the edge, in um
 
 Lines are grouped by edge in the order north, east, south, west, and sorted
-by offset within an edge. Supply pins are left out. In run r15 the file held
+by offset within an edge. Supply pins are left out. In release 1.1 (run r42) the file held
 163 signal pins: 28 north, 51 east, 28 south and 56 west. Its first data
 line was::
 
@@ -461,42 +411,42 @@ line was::
 Layout figures
 --------------
 
+The figures are release 1.1's, from run r42. Release 1.3's are in its own
+section.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
      - Source
    * - Compute-clock insertion delay, SS
-     - 202.7 ps mean at the registers, 221.3 to 243.6 ps at the SRAM clock pins (bound 350 ps)
-     - r15
-     - ``make insertion-delay-routed``
+     - 203.0 ps mean at the registers, 221.5 to 243.8 ps at the SRAM clock pins (bound 350 ps)
+     - ``make eco1-checks`` (insertion)
+   * - Register clock mean at SS, TT and FF
+     - 204.5, 157.9 and 133.5 ps
+     - sign-off ``clocks``
    * - Liberty models against the macro's own timing
-     - 636 of 636 port arcs compared at each corner, within 0.70 ps at SS, 0.35 ps at TT and 0.25 ps at FF (limit 5 ps)
-     - r15
-     - ``make check-liberty``
+     - 636 of 636 port arcs compared at each corner, within 0.70 ps at SS, 0.33 ps at TT and 0.25 ps at FF (limit 5 ps)
+     - ``make eco1-checks`` (check-liberty)
    * - Stacked pair, pins and straps
      - 28 of 28 north pins meet their twins, 19 of 19 M9 straps continue, and 36 M8 straps a copy keep the 5.4 um pitch
-     - r15
-     - ``make check-stack``
+     - ``make eco1-checks`` (check-stack)
    * - Stacked pair, joined packet paths
-     - setup margin 3.31 ns of the 4 ns period at SS, hold slack 180.9 ps at SS and 81.3 ps at FF
-     - r15
-     - ``make check-stack``
+     - setup margin 3,306.1 ps of the 4 ns period at SS, hold slack 180.9 ps at SS and 81.4 ps at FF
+     - ``make eco1-checks`` (check-stack)
+   * - Hand-off trial, column of four, worst joined hold
+     - 79.1 ps at FF (``scan_out[4]`` into the next copy's ``scan_in[4]``)
+     - ``make eco1-checks`` (handoff-trial)
    * - Static IR drop of the macro, workload
      - VSS 1.12% (7.8 mV, at SRAM 3), VDD 0.88% (6.2 mV, at SRAM 4), of 0.7 V
-     - r15
      - sign-off ``ir``
    * - Share of the 2% left to the chip's grid
      - VSS 0.88% (6.2 mV), VDD 1.12% (7.8 mV)
-     - r15
      - 2% less the line above
    * - Power, workload, TT
-     - 48.0 mW, 30.9 mW of it in the SRAMs (an estimate), about 69 mA a copy at 0.7 V
-     - r15
+     - 48.06 mW, 30.88 mW of it in the SRAMs (an estimate), about 69 mA a copy at 0.7 V
      - sign-off ``power``
    * - Power over the workload's load window, SS
-     - 45.5 mW, 25.4 mW of it in the SRAMs, and standard cells 20.04 mW under load and 1.22 mW idle
-     - r15
-     - ``make idle-ratio``
+     - 45.5 mW, 25.4 mW of it in the SRAMs, and standard cells 20.10 mW under load and 1.22 mW idle
+     - ``make eco1-checks`` (idle-ratio)

@@ -6,7 +6,8 @@ The macro has one compute interface on the west and east edges, clocked by
 ``mgmt_clk``. The two clocks are asynchronous. Behaviour is specified in the
 Portia-BLW specification. This page gives what can be seen at the ports and in
 the registers, with the outcome wherever two requests meet on one address or
-resource.
+resource. It holds for releases 1.1 and 1.3, the releases that are handed
+off, which have the same ports, registers and behaviour.
 
 Ports
 -----
@@ -230,11 +231,10 @@ boundary, and are read through the domain bridge.
      - ESTIMATE_CLIPS
      - read
      - 0
-     - frames, of those ended since the compute reset, in which the estimate register was loaded with a saturation value, modulo 2^16 (release 1.1)
+     - frames, of those ended since the compute reset, in which the estimate register was loaded with a saturation value, modulo 2^16
 
 The status snapshots read 0 until the first frame boundary after a compute
-reset. Any other address answers ERROR. ESTIMATE_CLIPS is added in release
-1.1; in release 1.0 address 0x16 answers ERROR. The specification (section
+reset. Any other address answers ERROR. The specification (section
 Estimate clip count) states which edges belong to a frame and what counts as
 a clip.
 
@@ -261,7 +261,7 @@ Where requests meet
    * - Status read while the compute domain is in reset, or waiting when the reset is seen
      - UNAVAILABLE, data 0
    * - Compute reset during a status transfer
-     - OK with the snapshot captured before the reset, or UNAVAILABLE, data 0 (release 1.1 and later; release 1.0 may answer OK with 0)
+     - OK with the snapshot captured before the reset, or UNAVAILABLE, data 0
    * - Write while the compute domain is in reset
      - updates the management register; sent when the reset ends
    * - Configuration captured in the same frame as another
@@ -304,7 +304,7 @@ part of this page are:
    * - Registers, clamping and ERROR answers
      - ``packets``, ``random`` (every STEP bound and values above it)
    * - Where requests meet
-     - ``packets``, ``reset_core``, ``reset_mgmt``, ``sleep``; from release 1.1 ``bridge_reset`` (a compute reset swept across a status read, run r38)
+     - ``packets``, ``reset_core``, ``reset_mgmt``, ``sleep``, ``bridge_reset`` (a compute reset swept across a status read, run r38)
    * - Forwarding
      - ``packets``, ``workload``, ``sleep``
    * - Back-pressure on ``pkt_out_ready``

@@ -1,23 +1,38 @@
 Release history
 ===============
 
-Releases 1.0 to 1.2 fill the released slot, whose outline is 197.91 by
-97.2 um. Release 1.3 fills the narrow slot, which is at most 150 um wide.
-Only a release whose sign-off gives SIGNOFF PASS is signed off. The released
-slot is served by release 1.1 and the narrow slot by release 1.3, both
-rebuilt with the domain bridge's repair in run r40. Release 1.2, a
+Release 1.1 serves the released slot, whose outline is 197.91 by 97.2 um,
+and release 1.3 the narrow slot, which is at most 150 um wide. Both carry
+the domain bridge's repair, and ``make handoff`` writes their views. Release
+1.0 is the frozen base of the ECOs and is not handed off. Release 1.2, a
 candidate for the released slot that never met its power goal, was
-withdrawn in r40.
+withdrawn in run r40. Only a release whose sign-off gives SIGNOFF PASS and
+whose own checks pass is signed off.
 
 Release 1.0
 -----------
 
 Release 1.0 is the RTL as frozen, hardened flat from the RTL to GDS in the
-released slot. Run r15 built commit f250569 from a clean clone with an
-empty build folder. ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF
-PASS, and a second sign-off with ``--release`` on the same final database
-gave SIGNOFF PASS with 14 of 14 faults caught. Runs r22 and r32 rebuilt
-release 1.0 with r15's figures and gave SIGNOFF PASS again.
+released slot. It is the frozen base of the ECOs: ``make`` rebuilds its
+database, the release 1.1 ECO reads it, and it is not a release to
+integrate, so ``make handoff`` writes no views of it. Its domain bridge
+clears the capture register and the acknowledge in a compute reset, so a
+status read caught by the reset can end OK with the cleared value 0 instead
+of the snapshot, and in silicon with a mixture of the snapshot's bits and
+zeros taken from a register that is clearing. Releases 1.1 and 1.3 carry
+the repair (section The domain bridge's repair). The crossing waiver from
+the capture register to ``status_data`` in release 1.0's sign-off
+configuration states that its reason does not hold for this bridge.
+
+Run r15 built commit f250569 from a clean clone with an empty build folder.
+``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS, and a second
+sign-off with ``--release`` on the same final database gave SIGNOFF PASS
+with 14 of 14 faults caught. Runs r22, r32, r36 and r40 rebuilt release 1.0
+with r15's figures and gave SIGNOFF PASS again. Its sign-off stays as the
+check of the ECOs' base. Its configuration now plants 13 faults, since the
+fault of the hand-off trial is planted in release 1.1's hand-off, and
+``make signoff`` runs its own checks up to the stacked pair, without the
+hand-off.
 
 Release 1.0's figures are in the run record r15: release 1.0, and the runs
 that led to it are recorded from r01 on (Runs).
@@ -51,17 +66,13 @@ The run records are r16 to r21: the release 1.1 ECO, and r22: release 1.1.
 The domain bridge's repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0's domain bridge clears the capture register and the
-acknowledge in a compute reset, so a status read caught by the reset can
-end OK with the cleared value 0 instead of a snapshot. Release 1.1 now also
-carries the repair, ``eco_bridge/rtl.patch``, applied after the patches of
-``eco/``: the compute reset leaves both registers as they are, both are held
+Release 1.1 also carries the repair of the domain bridge,
+``eco_bridge/rtl.patch``, applied after the patches of ``eco/``: the compute reset leaves both registers as they are, both are held
 at 0 while the synchronized link-ready level is low, and the compute half
 answers no request in reset (specification, section Domain bridge). The
 bench's status scoreboard and a new case that sweeps a compute reset across
 a status read come with it (verification, section Domain bridge under a
-compute reset). Release 1.0 stays frozen as the base of the ECOs, with the
-fault; its sign-off and figures are unchanged.
+compute reset).
 
 The ECO on release 1.0's database now also removes the old cones of the
 capture register, the acknowledge and the link-ready synchronizer. Run r40
@@ -332,9 +343,8 @@ Open at release 1.2
   cells with slack to spare was not tried. Its estimate is 0.1 to 0.2 mW.
 - Release 1.2's register clock arrives about 53 ps later at SS than release
   1.1's (257.8 against 204.4 ps), so a chip tree balanced for release 1.1
-  must be balanced again from release 1.2's views (Portia-BLW integration
-  notes, section Release 1.2). Release 1.0's tree settings lost the SRAM
-  clock lead (run r27).
+  must be balanced again from release 1.2's views. Release 1.0's tree
+  settings lost the SRAM clock lead (run r27).
 - The faults of release 1.2's own checks are planted only by a run with
   ``--release``, which fails while the power goal is missed. Run r33 planted
   them on r32's database in the working tree (six of six caught), not in a
@@ -379,7 +389,12 @@ is new against release 1.2:
   straps keep their released distances from the core edges,
 - the hold margins of the repair stages are 12, 14 and 14 ps, from release
   1.2's comparison of each stage's estimate with sign-off,
-- the routed ECO keeps 20 ps of setup on its own extraction.
+- the routed ECO keeps 20 ps of setup on its own extraction,
+- the SRAM clock pins have a small tree of their own, fed from the
+  register-tree net and with the root buffer that set them about 80 ps
+  ahead of the register mean at the tree stage,
+- the re-stitch after the tree deals the compute chains out again as strips
+  of whole leaf clock nets, each chain keeping its placed length.
 
 The plan derives the outline, floorplan, grid and margins (Portia-BLW
 physical plan, section Release 1.3 narrow derivative), and the review of
@@ -387,15 +402,17 @@ the request and of that section is in the design review (sections Review
 of the release 1.3 request and Review of the release 1.3 plan). The records
 are r34 to r37: release 1.3, the narrow derivative, and Runs.
 
-Run r40 laid release 1.3 out again with the domain bridge's repair, from a
-clean clone of commit c5f5129, and its sign-off gave SIGNOFF PASS with the
-figures in the README. Two of its own checks miss their bounds on that
-layout: the SRAM clock pins lead the register mean by 33.8 to 40.1 ps
-(bound 40 ps), and 806 scan links cross clock branches by more than 4 ps
-(bound 600). A sign-off with ``--release`` on the same database caught seven
-of its eight faults and failed on the eighth, which delays the SRAM clock
-and cannot be told from the layout as built. The record is r38 to r40: the
-domain bridge's repair.
+Release 1.3 is signed off by run r42, a clean clone of commit c96e3de
+built with ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS, and every
+own check passed, with the figures in the README. A sign-off with
+``--release`` on a database byte for byte r42's caught all eight of its
+faults. Its SRAM clock pins have a small clock tree of their own, and its
+compute scan chains are dealt out again by leaf clock net once the tree is
+built (Portia-BLW physical plan, section Clock tree, SRAM lead and scan).
+The record is r41 and r42: release 1.3's SRAM clock and scan links.
+
+The layout of r40, with release 1.2's SRAM feed and re-stitch, had missed
+the SRAM-lead and scan-link checks; the record r41 and r42 compares the two.
 
 Before the repair, run r36 built all four releases from a clean clone of
 commit 3b3cdd0 with ``make signoff``: releases 1.0, 1.1 and 1.3 gave SIGNOFF
@@ -422,8 +439,8 @@ r36:
 Beside release 1.2, and what release 1.3 leaves open, are in the record of
 runs r34 to r37 (section Release 1.2 against release 1.3) and in the README.
 The README's picture, ``doc/layout.png``, is release 1.3's routed layout
-from r40, and the derivative's stacked pair, drawn by its stack check in
-r40, is ``doc/stacked_pair_narrow.png``. Release 1.2's picture,
+from r42, and the derivative's stacked pair, drawn by its stack check in
+r42 as in r40, is ``doc/stacked_pair_narrow.png``. Release 1.2's picture,
 ``doc/layout_rel12.png``, is its r32 layout, before the repair.
 
 The shared scripts that release 1.3 changed keep the released builds as

@@ -454,6 +454,28 @@ hold repair. Area is standard-cell area without the SRAMs.
      - as r39
      - as r39
 
+   * - r41
+     - c96e3de's layout changes, working tree from an empty build folder: release 1.3's SRAM clock tree and chains dealt out by leaf net
+     - 1.1 SIGNOFF PASS with --release (faults 4 of 4); 1.3 SIGNOFF PASS, with --release (faults 8 of 8); every own check of 1.1 and 1.3 passes
+     - 1.1 +27.4, 1.3 +23.6 (sign-off, SS)
+     - 0
+     - 1.1 +10.3, 1.3 +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 1.1: 52,579; 1.3: 49,410 routed
+     - 1.1: 7,722.7; 1.3: 7,451.5
+
+   * - r42
+     - c96e3de, releases 1.0, 1.1 and 1.3; make signoff with --record in a clean clone from an empty build folder
+     - 1.0, 1.1 and 1.3 SIGNOFF PASS, every own check passes; every final DEF equals r41's
+     - as r41
+     - 0
+     - as r41
+     - 0
+     - 0
+     - as r41
+     - as r41
+
 Cell counts are those of synthesis, with clock gates and before the scan
 swap, which replaces each flop by its scan twin and adds no cell.
 
@@ -524,3 +546,8 @@ the working tree from an empty build folder, and r40 is the release run of
 all four releases from a clean clone. Their record is
 ``r38_r40_bridge_repair.rst``. The cell columns of these rows give the
 routed counts and areas of releases 1.1 and 1.3.
+
+r41 laid release 1.3 out again in the working tree with its own SRAM clock
+tree and with its compute chains dealt out by leaf net, and r42 is the
+release run of releases 1.0, 1.1 and 1.3 from a clean clone. Their record is
+``r41_r42_narrow_clock_scan.rst``.

@@ -43,19 +43,19 @@ portia_blw_narrow,bench_idle_end_ns,5754
 portia_blw_narrow,bench_idle_start_ns,3984
 portia_blw_narrow,bench_load_end_ns,3981
 portia_blw_narrow,bench_load_start_ns,240
-portia_blw_narrow,cell_area_um2,7459.77
+portia_blw_narrow,cell_area_um2,7451.5
 portia_blw_narrow,core_area_um2,18601.4
 portia_blw_narrow,die_area_um2,19196.6
 portia_blw_narrow,excepted_endpoints,262
 portia_blw_narrow,exceptions,18
-portia_blw_narrow,hold_slack_ns,0.012135
+portia_blw_narrow,hold_slack_ns,0.01257
 portia_blw_narrow,max_delays_ns,4.888
 portia_blw_narrow,period_ns,0.888
-portia_blw_narrow,power_mw,47.4129
-portia_blw_narrow,setup_slack_ns,0.023939
+portia_blw_narrow,power_mw,47.4746
+portia_blw_narrow,setup_slack_ns,0.023563
 portia_blw_narrow,synth_cells,46232
 portia_blw_narrow,timed_endpoints,32416
-portia_blw_narrow,wire_length_um,235755
+portia_blw_narrow,wire_length_um,234203
 portia_blw_rel12,bench_decisions_per_kcycle,5000
 portia_blw_rel12,bench_forward_latency_cycles,2
 portia_blw_rel12,bench_idle_end_ns,5754

@@ -18,100 +18,84 @@ caught by a compute reset ends OK only with the snapshot captured for it.
 
 ![Routed layout](doc/layout.png)
 
-The routed macro of release 1.3 (run r40, commit c5f5129).
+The routed macro of release 1.3 (run r42, commit c96e3de).
 
 ## Releases and slots
 
 | Release | Slot | What it is | Sign-off | Run |
 |---|---|---|---|---|
-| 1.0 | released | the RTL as frozen, the base of the ECOs; its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS | r15, rebuilt unchanged in r22, r32, r36 and r40 |
-| 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair | SIGNOFF PASS, and PASS with `--release`, which plants its three faults | r40; `--release` on a database byte for byte r40's |
+| 1.0 | released | the RTL as frozen, the frozen base of the ECOs, which `make` rebuilds and the ECO reads; not handed off, because its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS, kept as the check of the ECOs' base | r15, rebuilt unchanged in r22, r32, r36, r40 and r42 |
+| 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair; handed off | SIGNOFF PASS, and PASS with `--release`, which plants its four faults | r42; `--release` in r41 on a database byte for byte r42's |
 | 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW); its compute scan chains differ by three flops, where the specification allows one, and its SRAM clock lead is under its bound | r32; laid out with the repair in r39 and r40 |
-| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline | SIGNOFF PASS; two of its own checks missed (What is open), so `--release` fails on the fault that the SRAM-lead check already fails without | r40; `--release` on a database byte for byte r40's |
+| 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline, with an SRAM clock tree of its own; handed off | SIGNOFF PASS, every own check passed, and PASS with `--release`, which plants its eight faults | r42; `--release` in r41 on a database byte for byte r42's |
 
 The released slot is served by release 1.1 and the narrow slot by release
-1.3. What each release changed, and the runs and commits that built it, are
+1.3, and `make handoff` writes the views of these two. What each release
+changed, and the runs and commits that built it, are
 given in [Release history](doc/releases.rst).
 
 ## Targets
 
 Every target of the specification is in each slot's table, with the checks
-that the macro's integration depends on. Each figure names its run. Run r40
-built releases 1.0, 1.1 and 1.3 (and release 1.2, since withdrawn) from a
-clean clone of commit c5f5129 with `make signoff SIGNOFF_ARGS=--record`;
-the working-tree run r39 gave the same final DEF files byte for byte. The
-figures are in the record r38 to r40: the domain bridge's repair. Later
-commits change no input of releases 1.0 and 1.1. For release 1.3 they
-change `mk/rel12.mk`, which its stages read, and its final DEF rebuilt at
-commit ff9581e in the working tree is byte for byte r40's; the floorplan
-check's new chain trace (commit 044dd07) passes on the placements of
-releases 1.0 and 1.3.
+that the macro's integration depends on. Each figure names its run. Run r42
+built releases 1.0, 1.1 and 1.3 from a clean clone of commit c96e3de with
+`make signoff SIGNOFF_ARGS=--record`, and the working-tree runs r41 gave the
+same final DEF files byte for byte. The figures are in the record r41 and
+r42: release 1.3's SRAM clock and scan links. Later commits change no input
+of the three releases.
 
 ### Released slot: release 1.1
 
 | Target | Limit or goal | Measured | Run | Checked by |
 |---|---|---|---|---|
-| Setup, both modes | slack >= 0 at SS, TT, FF | functional mode +27.4 ps SS, +258.4 ps TT, +297.7 ps FF, shift mode +313.4 ps SS | r40 | sign-off slack |
-| Hold, both modes | slack >= 0 | +10.3 ps FF, +18.1 ps TT, +32.8 ps SS | r40 | sign-off slack |
-| Compute-clock insertion delay, SS with OCV | at most 350 ps | 203.0 ps mean at the registers, 243.8 ps at most (an SRAM clock pin) | r40 | `make eco1-checks` (insertion) |
-| SLVT share of cells | at most 32% | 8.5%, 4,449 of 52,579, with LVT 39.7% and RVT 51.8% | r40 | `make eco1-checks` (slvt-share), `make rel12-baseline` (area by class) |
-| Standard-cell idle power, SS | at most 15% of full load | 6.1%, 1.22 of 20.10 mW | r40 | `make eco1-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.12% (7.8 mV) | r40 | sign-off ir |
-| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.70 ps SS, 0.33 ps TT, 0.25 ps FF | r40 | `make eco1-checks` (check-liberty) |
-| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 19 of 19 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 79.1 ps FF | r40 | `make eco1-checks` (check-stack, handoff-trial) |
-| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,049, 1,048, 1,048, 1,049, 1,049, 1,048 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed | r40 | `make eco1-checks` (scan-shift) |
-| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 52,579 routed, 46,232 synthesized | r40 | sign-off size, `make rel12-baseline` (area by class) |
-| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2, release 1.0's | r40 | sign-off goals, frozen |
-| ECO | cells added at most 480, none moved | 203 added, 70 removed, 0 moved | r40 | sign-off goals, frozen |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r40 | sign-off bench |
+| Setup, both modes | slack >= 0 at SS, TT, FF | functional mode +27.4 ps SS, +264.2 ps TT, +325.9 ps FF, shift mode +313.4 ps SS | r42 | sign-off slack |
+| Hold, both modes | slack >= 0 | +10.3 ps FF, +18.1 ps TT, +32.8 ps SS | r42 | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 203.0 ps mean at the registers, 243.8 ps at most (an SRAM clock pin) | r42 | `make eco1-checks` (insertion) |
+| SLVT share of cells | at most 32% | 8.5%, 4,449 of 52,579, with LVT 39.7% and RVT 51.8% | r42 | `make eco1-checks` (slvt-share), `make rel12-baseline` (area by class) |
+| Standard-cell idle power, SS | at most 15% of full load | 6.1%, 1.22 of 20.10 mW | r42 | `make eco1-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.12% (7.8 mV) | r42 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.70 ps SS, 0.33 ps TT, 0.25 ps FF | r42 | `make eco1-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 19 of 19 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 79.1 ps FF | r42 | `make eco1-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,049, 1,048, 1,048, 1,049, 1,049, 1,048 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed | r42 | `make eco1-checks` (scan-shift) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 52,579 routed, 46,232 synthesized | r42 | sign-off size, `make rel12-baseline` (area by class) |
+| Outline | die area at most 19,237 um2 | 197.91 by 97.2 um, 19,236.9 um2, release 1.0's | r42 | sign-off goals, frozen |
+| ECO | cells added at most 480, none moved | 203 added, 70 removed, 0 moved | r42 | sign-off goals, frozen |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r42 | sign-off bench |
 
-Release 1.1 has no goal of its own for area or power: it has 3,742 hold
-cells, 7,722.7 um2 of standard cells and 48.06 mW of workload power at TT, an
-estimate with 30.88 mW in the SRAMs (r40). Release 1.2 was laid out to
+Release 1.1 has no goal of its own for area or power: it has 7,722.7 um2
+of standard cells and 48.06 mW of workload power at TT, an estimate with
+30.88 mW in the SRAMs (r42), and 3,742 hold cells (r40, on the final DEF
+that r42 rebuilt byte for byte). Release 1.2 was laid out to
 recover these and has been withdrawn (Release history, section Release 1.2).
 
 ### Narrow slot: release 1.3
 
 | Target | Limit or goal | Measured | Run | Checked by |
 |---|---|---|---|---|
-| Setup, both modes | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.9 ps SS, +266.6 ps TT, +312.0 ps FF, shift mode +313.6 ps SS | r40 | sign-off slack, goals |
-| Hold, both modes | slack >= 0 | +12.1 ps FF, +21.7 ps TT, +36.8 ps SS | r40 | sign-off slack |
-| Compute-clock insertion delay, SS with OCV | at most 350 ps | 229.8 ps mean at the registers, 258.9 ps at most; SRAM clock pins 33.8 to 40.1 ps ahead of the register mean, under the check's 40 ps | r40 | `make narrow-checks` (insertion, sram-lead: FAIL) |
-| SLVT share of cells | at most 32% | 4.2%, 2,076 of 49,715, with LVT 22.8% and RVT 73.1% | r40 | `make narrow-checks` (slvt-share, area-classes) |
-| Standard-cell idle power, SS | at most 15% of full load | 4.3%, 0.80 of 18.93 mW | r40 | `make narrow-checks` (idle-ratio) |
-| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 18.93 and 0.80 mW | r40 | `make narrow-checks` (idle-ratio) |
-| Static IR drop | at most 2% per rail | 1.09% (7.6 mV) | r40 | sign-off ir |
-| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.75 ps SS, 0.44 ps TT, 0.38 ps FF | r40 | `make narrow-checks` (check-liberty) |
-| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 15 of 15 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 84.4 ps FF | r40 | `make narrow-checks` (check-stack, handoff-trial) |
-| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed; 806 links cross clock branches by more than 4 ps, above the check's bound of 600 | r40 | `make narrow-checks` (scan-shift, scan-links: FAIL) |
-| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,715 routed, 46,232 synthesized | r40 | sign-off size, `make narrow-checks` (area-classes) |
-| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | r40 | `make narrow-check-floorplan`, sign-off goals |
-| Hold cells | at most 935 | 713 | r40 | `make narrow-checks` (hold-cells) |
-| Standard-cell area | at most 7,570 um2 | 7,459.8 um2 | r40 | sign-off goals |
-| Workload power at TT | at most 47.6 mW | 47.41 mW, an estimate | r40 | sign-off goals, power |
-| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r40 | sign-off bench |
+| Setup, both modes | slack >= 0 at SS, TT, FF; goal 20 ps | functional mode +23.6 ps SS, +265.7 ps TT, +353.5 ps FF, shift mode +312.6 ps SS | r42 | sign-off slack, goals |
+| Hold, both modes | slack >= 0 | +12.6 ps FF, +21.7 ps TT, +35.6 ps SS | r42 | sign-off slack |
+| Compute-clock insertion delay, SS with OCV | at most 350 ps | 220.4 ps mean at the registers, 247.0 ps at most (a register); SRAM clock pins 65.9 to 71.4 ps ahead of the register mean, within the check's 40 to 100 ps | r42 | `make narrow-checks` (insertion, sram-lead) |
+| SLVT share of cells | at most 32% | 4.2%, 2,065 of 49,410, with LVT 22.1% and RVT 73.7% | r42 | `make narrow-checks` (slvt-share, area-classes) |
+| Standard-cell idle power, SS | at most 15% of full load | 4.3%, 0.81 of 19.00 mW | r42 | `make narrow-checks` (idle-ratio) |
+| Standard cells at SS, full load and idle | at most 19.1 and 0.90 mW | 19.00 and 0.81 mW | r42 | `make narrow-checks` (idle-ratio) |
+| Static IR drop | at most 2% per rail | 1.09% (7.6 mV) | r42 | sign-off ir |
+| Liberty models at SS, TT and FF | every port arc within 5 ps of the routed macro | 636 of 636 arcs at each corner, worst 0.70 ps SS, 0.40 ps TT, 0.48 ps FF | r42 | `make narrow-checks` (check-liberty) |
+| Stacked pair and column of four | north pins meet their south twins, straps run on, joined paths meet setup and hold | 28 of 28 pins, 15 of 15 M9 straps, M8 pitch kept; in a column of four, 84 of 84 joined paths timed at each corner in both modes, worst hold 72.4 ps FF | r42 | `make narrow-checks` (check-stack, handoff-trial) |
+| Scan chains | eight, none across domains, compute chains within one flop of each other | 1,048, 1,049, 1,048, 1,049, 1,048, 1,049 and 1,049 flops on `clk`, 270 on `mgmt_clk`, each flushed; 520 links cross clock branches by more than 4 ps, within the check's bound of 600 | r42 | `make narrow-checks` (scan-shift, scan-links) |
+| Standard cells | about 50,000 planned, corrected to the count at 48 near-tail taps (run r02) | 49,410 routed, 46,232 synthesized | r42 | sign-off size, `make narrow-checks` (area-classes) |
+| Outline | at most 150 um wide, whole M8 pitches high, die area at most 19,237 um2 | 148.122 by 129.6 um (24 pitches), 19,196.6 um2 | r42 | `make narrow-check-floorplan`, sign-off goals |
+| Hold cells | at most 935 | 421 | r42 | `make narrow-checks` (hold-cells) |
+| Standard-cell area | at most 7,570 um2 | 7,451.5 um2 | r42 | sign-off goals |
+| Workload power at TT | at most 47.6 mW | 47.48 mW, an estimate | r42 | sign-off goals, power |
+| Throughput, packet latency | 5,000 decisions per 1,000 cycles, at most 3 management cycles | 5,000, 2 | r42 | sign-off bench |
 
 ## What is open
 
-- Release 1.3 misses two of its own checks (record r38 to r40): its SRAM
-  clock pins lead the register mean by 33.8 to 40.1 ps at SS, under the
-  check's 40 ps, so the SRAM inputs take 97 hold cells (r36's layout: 41.5
-  ps and 81); and 806 scan links cross clock branches by more than 4 ps,
-  above the re-stitch's bound of 600, a bound taken from run r26 and not
-  derived. All eight SRAM clock buffers hang on one net of the register
-  tree near the core's centre, whose wire to the SRAM rows takes about 80
-  ps where the tree stage allows none. Two attempts made the lead worse
-  and were dropped: an aim of 100 ps instead of 80, and a feed chosen for
-  each SRAM in turn by the arrival it delivered. The scan links were not
-  worked on. Sign-off and every target above pass, but a sign-off with
-  `--release` fails: the fault that delays the SRAM clock cannot be told
-  from the layout as built, whose SRAM-lead check already fails.
-- Release 1.3's tree-stage hold margin of 12 ps, taken from release 1.2's
-  99th percentile, lies under the derivative's own 13.18 ps of run r36, which
-  was not measured again on r40's layout; sign-off hold is +12.1 ps at FF.
-- Release 1.3's standard cells draw 18.93 mW at SS under full load, 0.17 mW
-  under the 19.1 mW bound, and its setup slack at SS is 3.9 ps above its 20
-  ps goal.
+- Release 1.3 keeps little in hand: its standard cells draw 19.00 mW at SS
+  under full load, 0.10 mW under the 19.1 mW bound, its workload power is
+  0.12 mW under its 47.6 mW goal, and its setup slack at SS is 3.6 ps above
+  its 20 ps goal (r42). Its SRAM clock tree of ten BUFx12f and one BUFx8
+  took about 0.07 mW of the workload power's margin.
 - The second case of the domain bridge's fault, a read that takes an
   acknowledge cleared by the reset as its answer, cannot be shown in a
   simulation without delays; the repair removes it by construction
@@ -132,7 +116,7 @@ recover these and has been withdrawn (Release history, section Release 1.2).
 | `make eco1-bridge-reset` | the compute reset swept across a status read, on release 1.1's sources, in the four-state simulator |
 | `make narrow-place`, `make narrow-final`, `make narrow-checks` | release 1.3 to placement, to GDS, and its own checks |
 | `make signoff` | releases 1.0, 1.1 and 1.3, each to GDS with its whole sign-off and own checks; 1.3 is built beside 1.0 |
-| `make handoff` | the views of releases 1.0, 1.1 and 1.3, 1.3's in `build/narrow/handoff` |
+| `make handoff` | the views of the delivered releases, 1.1 in `build/eco1/handoff` and 1.3 in `build/narrow/handoff`; release 1.0 is not handed off |
 | `make rel12-final`, `make rel12-checks` | release 1.2, the withdrawn candidate, from the kept 1.1 synthesis to GDS, and its own checks |
 
 `make help` lists the other targets. CI runs `bash .ci/run`, which runs
