@@ -215,6 +215,19 @@ The tree stage's 12 ps margin now lies above the placement estimate's 99th
 percentile (r36: 13.18 ps), and the 14 ps margins of the global-route stage
 and the routed ECO above their largest optimistic differences.
 
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit 31b0d05, with an environment
+emptied but for ``PATH``, ``PDK_ROOT`` and an empty ``HOME``:
+
+.. code-block:: text
+
+   === narrow-check-floorplan: pass (9 s)
+   15 passed, 0 failed
+
+It took 385 s.
+
 What was not done
 -----------------
 

@@ -123,9 +123,9 @@ recover these and has been withdrawn (Release history, section Release 1.2).
 the function benches of releases 1.0 and 1.1, the compute reset swept
 across a status read and the check that its case is current, places
 releases 1.0 and 1.3 and runs their equivalence, early sign-off and
-floorplan checks, in three groups side by side (15 steps passed in 7.7
-minutes for a clean clone of commit 0e1324f with an emptied environment, in
-the record r38 to r40).
+floorplan checks, in three groups side by side (15 steps passed in 6.4
+minutes for a clean clone of commit 31b0d05 with an emptied environment, in
+the record r41 and r42).
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Yosys, Verilator, Python 3 and the machine's `signoff` command, which is the
