@@ -24,7 +24,7 @@ The routed macro of release 1.3 (run r42, commit c96e3de).
 
 | Release | Slot | What it is | Sign-off | Run |
 |---|---|---|---|---|
-| 1.0 | released | the RTL as frozen, the frozen base of the ECOs, which `make` rebuilds and the ECO reads; not handed off, because its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS, kept as the check of the ECOs' base | r15, rebuilt unchanged in r22, r32, r36, r40 and r42 |
+| 1.0 | released | the RTL as frozen and the base of the ECOs, whose database `make` rebuilds and the ECO reads; not handed off, because its domain bridge can answer a status read caught by a compute reset OK with 0 | SIGNOFF PASS, kept as the check of the ECOs' base | r15, rebuilt unchanged in r22, r32, r36, r40 and r42 |
 | 1.1 | released | the ECO on release 1.0's routed database: the clip counter and the domain bridge's repair; handed off | SIGNOFF PASS, and PASS with `--release`, which plants its four faults | r42; `--release` in r41 on a database byte for byte r42's |
 | 1.2 | released | release 1.1's netlist laid out anew, an open candidate until it was withdrawn in r40 | not signed off: SIGNOFF OPEN on workload power (47.38 mW against 47.0 mW); its compute scan chains differ by three flops, where the specification allows one, and its SRAM clock lead is under its bound | r32; laid out with the repair in r39 and r40 |
 | 1.3 | narrow | release 1.1's netlist laid out anew in a 148.122 by 129.6 um outline, with an SRAM clock tree of its own; handed off | SIGNOFF PASS, every own check passed, and PASS with `--release`, which plants its eight faults | r42; `--release` in r41 on a database byte for byte r42's |
